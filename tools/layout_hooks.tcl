@@ -3,10 +3,10 @@
 # The layout tool's own commands and options, under plain names, for the stages from placement on.
 # Each hook takes the flow's settings as arguments.
 
-# Price of the period in cell area, in percent of area for 1% of the period, kept in the design
-# for the repairs of every later stage
-proc hook_repair_price {percent} {
-    set_opt_config -area_per_period $percent
+# Settings of the repairs of every later stage, kept in the design: the price of the period in
+# cell area (percent of area for 1% of the period), and a buffer kept at every port
+proc hook_repair_settings {percent} {
+    set_opt_config -area_per_period $percent -keep_port_buffers 1
 }
 
 # Keep a net on a range of layers and within a length in um, routed ahead of the others. The
