@@ -247,3 +247,255 @@ Repeating the run
 ``make quad-route`` builds the clock tree and routes, and stops with the
 judgement above. ``build/lane_quad/cts.figures`` and ``grt.figures`` hold
 the figures, and ``grt.judged.rpt`` the paths.
+
+Upright SRAMs
+-------------
+
+These runs take the partition to a routed, filled database with GDS and
+timing views, on a floorplan that stands the SRAMs upright. The first,
+``lane_quad-route-2``, is commit ``02c7d1a`` built from a clean synthesis by
+``make quad-final quad-gds quad-views quad-image``. The second,
+``lane_quad-route-3``, is the working tree on top of it, which keeps a buffer
+at every port and routes once more where a marker is left. Unless a line says
+otherwise, the figures are the layout tool's at SS, or at FF where marked.
+
+Cause
+~~~~~
+
+No pin of a turned ``fakeram_256x128`` can be entered, as the sections above
+show, so the partition cannot be routed as long as its SRAMs are turned. The
+logic has grown to a core 87.5 um high, in which the 84 um SRAMs fit upright.
+The trial sign-off also named three constraint faults. The resets' input
+delay ``{*}$core 0`` took a reference pin, whose tree latency stood in the
+delay of a path bound by ``set_max_delay -ignore_clock_latency``. The lane
+inputs met the same pattern on their way into the other clock's registers.
+And hold in wrapper and shift modes was repaired by nothing, since the flow
+times only its own layout mode.
+
+Fix
+~~~
+
+Floorplan (``flow/lane_quad/floorplan.tcl``, ``pdn.tcl``, ``setup.tcl``):
+
+* The SRAMs stand in two back-to-back pairs, channel 0's (R0) beside channel
+  1's (MY) and channel 2's (R0) beside channel 3's (MY), each pin edge toward
+  its own channel's lanes. Every lane pin stays off the SRAM columns and 4 um
+  from a pin edge, 2 um beyond the halo, and each channel's 194 pins share
+  the free M5 tracks of its own span.
+* The M5 straps come as a VDD and a VSS strap every 5.376 um, and every pin
+  edge lies midway between two of them. The macro grid joins the M5 straps
+  to the SRAMs' M4 stripes by single vias, with no stack over a pin edge.
+* The placement checks hold each SRAM to its channel's orientation and every
+  pin of the partition to an access point. The planted faults are now a
+  mirrored SRAM and a turned one.
+
+Lanes and placement (``lanes.tcl``, ``place.tcl``):
+
+* The lane gates stand 36 um inside their output edge, and each lane cell
+  takes the site within 2.5 um of its pin's x where the step aside and the
+  rows further in add up to the least wire.
+* Each crossing and output stretch is routed within 2 um of the span of its
+  pins, first in the detailed route.
+* The reset synchronizers are fixed in the middle of the core, and repair
+  values 1% of the period at 20% of cell area and keeps every port buffer.
+
+Constraints (``constraints/lane_quad/lane_quad.sdc``): the resets count from
+their clock's own edge, with no reference pin, and each input on one clock
+has a bound of 889 ps into the other clock's registers that keeps the tree
+latency at both ends. Flow (``cts.tcl``, ``route.tcl``, ``finish.tcl``): the
+stages after the tree time the wrapper and shift modes at SS and FF beside
+the layout mode, and their repairs see all six scenes.
+
+Trials
+~~~~~~
+
+The depth of the lane gates was swept on scratch placements of the same
+netlist, with mission mode on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate depth (um)
+     - 16
+     - 20
+     - 24
+     - 28
+     - 32
+     - 36
+     - 40
+   * - mission WNS (ps)
+     - -1.0
+     - -0.4
+     - 0.0
+     - +0.4
+     - +0.6
+     - +0.8
+     - +0.9
+
+Routed scratch copies, read in OpenROAD on the layout tool's SPEF at SS in
+mission mode, chose the lane pins' distance from the SRAM pin edges. At the
+halo alone the SRAM's nets pushed 89 crossings more than 5 um off their
+tracks, up to 44 um, before the crossings were held to their length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins from the pin edge
+     - Crossings off by over 5 um
+     - Worst lane (ps)
+     - Median lane (ps)
+     - Lanes below zero
+   * - 2 um (the halo)
+     - 31
+     - -4.6
+     - +1.1
+     - 171
+   * - 4 um (chosen)
+     - 9
+     - -3.7
+     - +0.8
+     - 256
+   * - 8 um
+     - 2
+     - -5.1
+     - 0.0
+     - 382
+
+Gates at 28 um routed slightly worse than at 36 um (-5.0 and +0.7 ps). A
+rule of double spacing on M5 and M6 for the 1,536 long lane nets left global
+routing with overflow (59% of the die over what detailed routing can fill)
+and was dropped.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1 (turned SRAMs)
+     - route-3 (upright)
+   * - cells placed, taps included
+     - 54,037
+     - 55,679
+   * - utilization at placement
+     - 55.0%
+     - 55.7%
+   * - placement setup WNS / TNS, layout mode (ps)
+     - -1.4 / -367
+     - -0.2 / -0.3
+   * - worst mission lane at placement (ps)
+     - -0.6
+     - +0.8
+   * - cells after the tree
+     - 57,061
+     - 59,637
+   * - setup WNS / TNS after the tree (ps)
+     - -236.9 / -163,202
+     - -38.2 / -27,937
+   * - hold WNS after the tree (ps)
+     - 4.6, layout mode
+     - 3.8, layout, wrapper and shift modes
+   * - core_clk skew after the tree, SS / FF (ps)
+     - 21.3 / 24.5
+     - 47.0 / 47.7
+   * - global route overflow
+     - 0
+     - 0
+   * - die over what detailed routing can fill
+     - 11.8%, at most 127%
+     - 25.6%, at most 130%
+   * - clock groups WNS at global route (ps)
+     - -135.9
+     - -53.2
+   * - SRAM pins without access
+     - 1,068
+     - 0
+   * - detailed route
+     - does not start
+     - 0 markers, after a second route
+   * - routed setup WNS / TNS (ps)
+     -
+     - -41.7 / -27,413
+   * - routed hold WNS, FF (ps)
+     -
+     - 3.7
+   * - core_clk skew routed, SS / FF (ps), latency
+     -
+     - 34.8 / 34.4, 256 to 291 ps at SS
+   * - cells routed, logic alone, SLVT share
+     -
+     - 60,842, 58,246, 21.0%
+   * - utilization routed
+     -
+     - 59.6%
+
+The layout tool's setup figures after the tree are the 768 lanes alone: it
+derates the reference pin's latency late at the input and early at the
+output, as the earlier sections record. Everything else meets in all six
+scenes. The tightest places of the global route lie over channel 3's SRAM
+beside its pin edge and at the east edge::
+
+   [INFO GRT-9011] Tightest area (214.3, 49.0) (216.6, 51.3) um: 130% of what detailed routing can fill; 25.6% of the die is above 100%.
+   [WARNING GRT-9012] 24% of the die asks for more than detailed routing can fill, up to 144% near (180.1, 10.3) um. ...
+
+The detailed route of route-3 left one short on M5 near (217.4, 50.2) um
+after 13 rounds and the mend. A second route from those wires closed it.
+route-2 closed in its first route, after 12 rounds and 17 minutes.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/lane_quad.toml --only
+slack,electrical,clocks,sdc,constrained,exceptions`` on route-2 gave SIGNOFF
+FAIL: electrical failed on six ``lnk_dn_rsp_rdata`` inputs whose port buffers
+repair had folded into rebuilt logic, and slack stayed open on the lanes
+(-4.4 ps). Repair now keeps the port buffers. On route-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-3
+     - Trial on turned SRAMs
+   * - verdict
+     - PARTIAL: electrical, clocks, sdc, constrained and exceptions pass,
+       slack open
+     - FAIL: slack and electrical failed
+   * - output_setup, mission and lanetest, SS (ps)
+     - -4.5, 297 lane outputs of 939 ends below zero, -320 in all
+     - -166 (``core_rst_n`` to ``phy_tx[176]``)
+   * - ``core_rst_n`` to the lanes, SS (ps)
+     - +26 mission, +7 wrapper
+     - -166 mission, -197 wrapper
+   * - lane input to the other clock's registers, SS (ps)
+     - +73 (``phy_rx[364]`` to a boundary ``shift_q``)
+     - -96 mission, -128 wrapper
+   * - setup, mission at TT and FF (ps)
+     - +14.0 and +23.6
+     - -28 and -19
+   * - hold, worst of all modes (ps)
+     - +8.6, FF
+     - -17, shift mode at FF
+   * - clocks
+     - skew 26 ps, port skew 19 ps, clock slew 53 ps, latency 264 ps
+     - skew 31 ps, port skew 18 ps, clock slew 44 ps, latency 255 ps
+
+The worst lane at SS, with 79 ps from the input's external delay to the
+output's (the top's INVx4 input cell is the driving cell)::
+
+   0.3720  0.6540 ^ input external delay
+   0.0055  0.6596 ^ tsv_rx[295] (in)
+   0.0078  0.6674 v u_channel_3.u_path.g_input[7].u_tsv.u_port/Y (INVx8_ASAP7_75t_SL)
+   0.0280  0.6954 ^ ...g_gate[0].g_place[6].g_phy_functional.u_phy.u_neighbour/Y (NOR2x2_ASAP7_75t_SL)
+   0.0203  0.7157 v ...g_gate[0].g_place[6].g_phy_functional.u_phy.u_join/Y (NOR3x2_ASAP7_75t_SL)
+   0.0148  0.7305 ^ ...g_gate[0].g_place[6].g_phy_functional.u_phy.u_port/Y (INVx6_ASAP7_75t_SL)
+   0.0071  0.7375 ^ phy_tx[294] (out)
+          -0.0045   slack (VIOLATED)
+
+The lane takes 83.5 ps. On placement estimates the same structure took
+78.2 ps: the routed output stretch of 37 um on M5 costs 22 ps against 16 ps
+estimated, and the worst lanes stand within 12 um of an SRAM pin edge, where
+a few crossings still step aside. The miss is the one that the lane path
+record foresaw (about 80 ps across 88 um).
+

@@ -13,3 +13,8 @@ base_dft-route-4,2026-12-20,working tree,detailed route (not closed),,,,0,42,114
 base_dft-route-5,2026-12-20,working tree,detailed route,-399.5,-845225,-10.7,0,0,114306
 base_dft-final-1,2026-12-20,working tree,fill and final DEF (GDS and sign-off not run),-72.4,-204293,-16.5,0,0,114306
 lane_quad-route-up,2026-12-20,working tree before 02c7d1a (upright SRAMs),final (routed; GDS and views),-42.5,-28451,3.3,0,0,19132
+lane_quad-place-6,2026-12-20,working tree,place,-0.2,-0.3,-7.2,,,19132
+lane_quad-route-2,2026-12-20,02c7d1a,final (routed; GDS and views),-40.2,-27217,3.2,0,0,19132
+lane_quad-signoff-1,2026-12-20,02c7d1a,sign-off timing of route-2 (electrical failed; slack open),-4.4,-422.8,8.2,,,19132
+lane_quad-route-3,2026-12-20,working tree,final (routed; GDS and views),-41.7,-27419,3.7,0,0,19132
+lane_quad-signoff-2,2026-12-21,working tree,sign-off timing of route-3 (partial; slack open),-4.5,-320.5,8.6,,,19132

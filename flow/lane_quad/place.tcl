@@ -94,8 +94,9 @@ foreach inst [$db_block getInsts] {
 }
 stage_log [format "fixed %d reset synchronizer flops at %.1f %.1f um" $middle [expr {double($middle_x) / $dbu}] [expr {double($row_y) / $dbu}]]
 
-# Place for wire length and timing, with the repair's price of the period
-hook_repair_price $area_per_period
+# Place for wire length and timing. Repair keeps the port buffers, which sign-off asks for at
+# every port that switches.
+hook_repair_settings $area_per_period
 global_placement -timing_driven -routability_driven -density [expr {$target_utilization + 0.10}]
 
 # Stitch the chains by location, with a lockup latch where the wrck and core_clk trees meet

@@ -50,10 +50,18 @@ stage_log "global routes judged: no overflow, setup WNS $cts_wns ps after the tr
 # Route in detail, the lanes' crossings and output stretches first, so that they keep their own
 # M5 tracks, and mend what markers are left
 set lane_nets [lmap net [lane_long_nets [lane_groups]] { $net getName }]
-detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1 {*}[hook_route_first $lane_nets]
+set route_options [concat -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1 [hook_route_first $lane_nets]]
+detailed_route {*}$route_options
 hook_route_check $build_dir/route.drc.rpt
 if {[drc_markers $build_dir/route.drc.rpt] > 0} {
     hook_route_mend
+    hook_route_check $build_dir/route.drc.rpt
+}
+
+# Route once more where a marker is left. The second route goes on from the wires of the first,
+# and opened the last short that the mend had left between two nets on M5.
+if {[drc_markers $build_dir/route.drc.rpt] > 0} {
+    detailed_route {*}$route_options
     hook_route_check $build_dir/route.drc.rpt
 }
 set markers [drc_markers $build_dir/route.drc.rpt]
