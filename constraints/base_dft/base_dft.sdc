@@ -13,6 +13,7 @@ set drive_pins {*.boundary_drive*/QN}
 
 # Static controls of the outer partitions, which arrive through the inner partitions' buffers
 set outer_scan_en {u_quad0/scan_en u_quad3/scan_en}
+set outer_test_mode {u_quad0/test_mode u_quad3/test_mode}
 
 # Clocks
 # The spine's clock multiplexer passes core_clk while test_mode is low. In shift mode it passes
@@ -50,36 +51,40 @@ switch -- $sdc_mode {
     mission {
         # Mission: no test mode and no shift
         set_case_analysis 0 [get_ports {test_mode scan_en}]
-        # Mission: the outer partitions take scan_en through the inner ones, whose views cannot pass the 0 on
-        set_case_analysis 0 [get_pins $outer_scan_en]
+        # Mission: the outer partitions take scan_en and test_mode through the inner ones, whose views cannot pass the 0 on
+        set_case_analysis 0 [get_pins [concat $outer_scan_en $outer_test_mode]]
         # Mission: the boundary drive is off, its register's QN at 1
         set_case_analysis 1 [get_pins $drive_pins]
     }
     lanetest {
         # Test run: no test mode and no shift
         set_case_analysis 0 [get_ports {test_mode scan_en}]
-        # Test run: the outer partitions take scan_en through the inner ones, whose views cannot pass the 0 on
-        set_case_analysis 0 [get_pins $outer_scan_en]
+        # Test run: the outer partitions take scan_en and test_mode through the inner ones, whose views cannot pass the 0 on
+        set_case_analysis 0 [get_pins [concat $outer_scan_en $outer_test_mode]]
         # Test run: the boundary drive is off, its register's QN at 1
         set_case_analysis 1 [get_pins $drive_pins]
     }
     wrapper {
         # Wrapper access: no test mode and no shift
         set_case_analysis 0 [get_ports {test_mode scan_en}]
-        # Wrapper access: the outer partitions take scan_en through the inner ones, whose views cannot pass the 0 on
-        set_case_analysis 0 [get_pins $outer_scan_en]
+        # Wrapper access: the outer partitions take scan_en and test_mode through the inner ones, whose views cannot pass the 0 on
+        set_case_analysis 0 [get_pins [concat $outer_scan_en $outer_test_mode]]
         # Wrapper access: the boundary drive is on (EXTEST), its register's QN at 0
         set_case_analysis 0 [get_pins $drive_pins]
     }
     shift {
         # Scan: test mode puts wrck on every register; scan_en stays free for shift and capture
         set_case_analysis 1 [get_ports test_mode]
+        # Scan: the outer partitions take test_mode through the inner ones, whose views cannot pass the 1 on
+        set_case_analysis 1 [get_pins $outer_test_mode]
     }
     layout {
         # Layout: test mode is held off, as in mission mode; the shift mode times it
         set_case_analysis 0 [get_ports test_mode]
         # Layout: the outer partitions take scan_en through the inner ones, which pass it on at wrck's rate in shift mode alone
         set_case_analysis 0 [get_pins $outer_scan_en]
+        # Layout: the outer partitions take test_mode through the inner ones, whose views cannot pass the 0 on
+        set_case_analysis 0 [get_pins $outer_test_mode]
         # Layout: the boundary drive is off, its register's QN at 1, as in mission mode. Wrapper mode times the drive on wrck.
         set_case_analysis 1 [get_pins $drive_pins]
     }
@@ -159,6 +164,16 @@ if {$sdc_mode ne "shift"} {
     set_false_path -hold -from [get_clocks wrck] -to [get_clocks core_clk]
     # Hold across the asynchronous clocks is left to the handshake
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks wrck]
+    # A lane input on one clock reaches the other clock's registers in the partitions only as a
+    # held word. Its delay counts from the tree's mean arrival, so its bound keeps the latency at
+    # both ends.
+    if {[lindex $lane_clock 1] eq "wrck"} {
+        # A lane input on wrck reaches the core's compare captures as a held word in wrapper access
+        set_max_delay 889 -from $lane_inputs -to [get_clocks core_clk]
+    } else {
+        # A lane input on core_clk reaches the boundary registers on wrck as a held word
+        set_max_delay 889 -from $lane_inputs -to [get_clocks wrck]
+    }
     # A reset reaches its synchronizers within a core period
     set_max_delay 889 -ignore_clock_latency -from $resets
     # The wrapper reset also holds wsp_wso low through logic, and the tester reads that port 4 ns before a wrck edge, so it keeps the wrck period
