@@ -14,12 +14,14 @@ set lane_mode_pins {*.lane_mode_q*/QN}
 set drive_port wbr_drive_in
 
 # Clocks
-# In shift mode the spine's clock multiplexer feeds wrck into core_clk, so both run at 10 ns
-# from one source and are timed together.
-set core_period 889
-if {$sdc_mode eq "shift"} { set core_period 10000 }
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name wrck -period 10000 [get_ports wrck]
+# In shift mode the spine's clock multiplexer feeds wrck into core_clk, so both pins carry the
+# one clock wrck and every register of the partition is in its domain.
+if {$sdc_mode eq "shift"} {
+    create_clock -name wrck -period 10000 [get_ports {wrck core_clk}]
+} else {
+    create_clock -name core_clk -period 889 [get_ports core_clk]
+    create_clock -name wrck -period 10000 [get_ports wrck]
+}
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -39,8 +41,10 @@ set_driving_cell -lib_cell INVx4_ASAP7_75t_SL -pin Y $lane_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $other_inputs
 set_load 4 [all_outputs]
 
-set core [at_mean_arrival core_clk]
 set wrapper [at_mean_arrival wrck]
+if {$sdc_mode ne "shift"} {
+    set core [at_mean_arrival core_clk]
+}
 
 # Lanes
 # The top allows 355 ps outside its TSV ports and 400 ps outside its PHY ports. On the way in,
