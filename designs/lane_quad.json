@@ -49,11 +49,12 @@
   "bench": {
     "top": "base_dft_tb",
     "files": [
+      "sim/sim_hooks_pkg.sv",
       "rtl/common/sram_2048x39.sv",
       "rtl/common/sram_256x64.sv",
       "rtl/common/clock_mux.sv",
       "rtl/common/cdc_sync.sv",
-      "rtl/top/rfuse_64x16.sv",
+      "sim/rfuse_64x16.sv",
       "rtl/top/wrapper_port.sv",
       "rtl/top/packet_port.sv",
       "rtl/top/link_master.sv",
@@ -63,7 +64,6 @@
       "rtl/top/fail_log.sv",
       "rtl/top/bist_controller.sv",
       "rtl/top/base_dft.sv",
-      "sim/sim_hooks_pkg.sv",
       "model/lane_test_model.sv",
       "tb/bench_report.sv",
       "tb/bench_if.sv",
@@ -81,7 +81,17 @@
     "seconds": 40,
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=mission",
+      "+test=patterns",
+      "+test=bins",
+      "+test=workload",
+      "+test=records",
+      "+test=repair",
+      "+test=bist",
+      "+test=wrapper",
+      "+test=packets",
+      "+test=reset_core",
+      "+test=reset_wrapper"
     ]
   },
   "spec": "doc/spec.rst",
