@@ -58,3 +58,4 @@ include mk/ci.mk
 include tools/sim.mk tests/fourstate/fourstate.mk tests/scan/scan.mk
 include mk/lane_quad_back.mk
 include mk/checks.mk
+include mk/signoff.mk

@@ -11,48 +11,79 @@ and registers in ``doc/interface.rst``.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from a clean checkout. It
-writes them to ``build/base_dft/views/`` and ``build/lane_quad/views/``. You
-need the base_dft set for the chip. The lane_quad set is used inside base_dft
-and is handed over for reference.
+``make handoff`` builds both levels from their sources to GDS and writes the
+views that you integrate. They stay in the build folders, and nothing is
+copied into the repository. Each GDS is ``final.gds`` in ``build/base_dft/``
+or ``build/lane_quad/``, and the other views are in the ``views/`` folder
+below it. You need the base_dft set for the chip. The lane_quad set is read by
+base_dft and is handed over for flat timing and for reference.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files
+     - base_dft
+     - lane_quad
      - Notes
    * - GDS
-     - ``base_dft.gds``
-     - Merged with the kit's cells and macros and the four lane_quad layouts
+     - ``final.gds``
+     - ``final.gds``
+     - Merged with the kit's cells. The base_dft layout contains the four
+       lane_quad layouts. The SRAMs and the fuse array are empty cells.
    * - LEF
      - ``base_dft.lef``
-     - Abstract with the signal pins on their edges and ``VDD`` and ``VSS``
-       on the M9 straps
+     - ``lane_quad.lef``
+     - Abstract with every layer in use blocked. The pins are placed as given
+       under Ports and pin sides, and ``VDD`` and ``VSS`` are on the M9
+       straps.
    * - Liberty
      - ``base_dft_ss.lib``, ``base_dft_tt.lib``, ``base_dft_ff.lib``
-     - Timing model of the routed block in mission mode, one corner each
+     - ``lane_quad_ss.lib``, ``lane_quad_tt.lib``, ``lane_quad_ff.lib``
+     - Timing model of the routed block with the arcs of every mode, one
+       corner each
    * - netlist
      - ``base_dft.v``
-     - Final netlist with scan, including the lane_quad module
+     - ``lane_quad.v``
+     - Final netlist with scan and without fill cells. ``base_dft.v``
+       instantiates lane_quad four times, and ``lane_quad.v`` holds its
+       module.
    * - SPEF
-     - ``base_dft_ss.spef``, ``base_dft_tt.spef``, ``base_dft_ff.spef``
-     - Extracted from the routed block
+     - ``base_dft.spef``
+     - ``lane_quad.spef``
+     - Extracted from the routed block. One file serves every corner,
+       because the kit has one set of extraction rules. The base_dft file
+       holds the top's own wires, so for flat timing you read
+       ``lane_quad.spef`` once for each of ``u_quad0`` to ``u_quad3``.
    * - SDC
-     - ``mission.sdc``, ``lanetest.sdc``, ``wrapper.sdc``, ``shift.sdc``
-     - The constraints of each mode from ``constraints/base_dft/``, as
-       sign-off reads them
+     - ``base_dft_mission.sdc``, ``base_dft_lanetest.sdc``,
+       ``base_dft_wrapper.sdc``, ``base_dft_shift.sdc``
+     - ``lane_quad_mission.sdc``, ``lane_quad_lanetest.sdc``,
+       ``lane_quad_wrapper.sdc``, ``lane_quad_shift.sdc``
+     - The constraints of each mode from ``constraints/``, written against
+       the routed block, so that each port budget counts from the block's
+       built clock tree
 
 Each Liberty file is written in a timing session of its corner alone, from
 constraints without a driving cell on the clock ports. Your clock tree's delay
-to the block's clock pins is therefore counted once, in your own timing. SRAM
-timing in these views rests on the typical-only fakeram views and is an
-estimate.
+to the block's clock pins is therefore counted once, in your own timing. The
+setup and hold checks at the ports include the block's derate of 5% (10% on
+the SRAMs), but the delays of the arcs do not, so derate them in your own
+timing as you do other cells. SRAM timing in these views rests on the
+typical-only fakeram views and is an estimate. ``make handoff`` builds and
+times base_dft with the lane_quad views of the same build, never with the
+stand-in views that the top's flow uses before the partition is routed.
 
-``make signoff`` rebuilds both levels and runs sign-off. It leaves the IR
-reports at the power-virus load and the netlist simulations of memory BIST and
-wrapper access under ``build/signoff/base_dft/`` and
-``build/signoff/lane_quad/``.
+``make signoff`` runs ``make handoff``, then the sign-off command on lane_quad
+and on base_dft, each whole, then the project's own checks: ``make checks``,
+the scan shift simulations of both levels and the four-state reset
+simulation. Every step runs even where an earlier one failed. The run ends
+with each step's verdict, a level's as its sign-off line, and it fails unless
+both levels give SIGNOFF PASS and every check passes. The sign-off reports,
+among them the IR drop at the power-virus load, stand under
+``build/signoff/lane_quad/`` and ``build/signoff/base_dft/``, and the
+command's output beside them in ``lane_quad.log`` and ``base_dft.log``. The
+netlist simulations of memory BIST and wrapper access are in
+``build/checks/sims/``.
 
 Two kinds of macro must be replaced at chip assembly. The fuse array
 ``rfuse_64x16`` is a black box. The project writes its LEF, Liberty and model
@@ -176,8 +207,9 @@ that they apply to.
 Modes and constraints
 ---------------------
 
-Use the SDC of the mode that you time. The values that each mode holds by case
-analysis are listed in ``doc/spec.rst`` (Modes).
+Use the SDC of the mode that you time, from ``build/base_dft/views/``. The
+values that each mode holds by case analysis are listed in ``doc/spec.rst``
+(Modes).
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +218,16 @@ analysis are listed in ``doc/spec.rst`` (Modes).
      - SDC
      - Use
    * - mission
-     - ``mission.sdc``
+     - ``base_dft_mission.sdc``
      - Normal operation with lanes passing through
    * - lanetest
-     - ``lanetest.sdc``
+     - ``base_dft_lanetest.sdc``
      - At-speed lane test after stacking
    * - wrapper
-     - ``wrapper.sdc``
+     - ``base_dft_wrapper.sdc``
      - EXTEST and wrapper access
    * - shift
-     - ``shift.sdc``
+     - ``base_dft_shift.sdc``
      - Scan shift and capture on ``wrck``
 
 Sign-off status

@@ -25,7 +25,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 .PHONY: top-synth top-floorplan top-sources top-ir-early top-image top-views top-place top-cts \
-	top-route top-final top-gds top-timing top-route-image clean-top
+	top-route top-final top-gds top-handoff-views top-handoff top-timing top-route-image clean-top
 
 # base_dft: synthesis
 top-synth: $(TOP)/synth.v
@@ -66,6 +66,15 @@ $(TOP)/power_sources.toml: $(TOP)/floorplan.odb $(TOP_FLOW) flow/base_dft/bump_s
 	@echo "bump sources of base_dft"
 	@FLOW_BUILD=$(TOP) QUAD_LEF=$(TOP_QUAD_LEF) \
 		$(call layout,flow/base_dft/bump_sources.tcl,$(TOP)/bump_sources.log)
+
+# base_dft: the committed copy of the sources that sign-off reads, and its check
+TOP_SOURCES_COPY := signoff/base_dft_sources.toml
+.PHONY: top-sources-update top-sources-check
+top-sources-update: $(TOP)/power_sources.toml
+	cp $< $(TOP_SOURCES_COPY)
+top-sources-check: $(TOP)/power_sources.toml
+	@cmp -s $< $(TOP_SOURCES_COPY) || { echo "$(TOP_SOURCES_COPY) differs from $<: run make top-sources-update"; exit 1; }
+	@echo "$(TOP_SOURCES_COPY) matches the floorplan's bumps"
 
 # base_dft: static IR drop of the floorplan's grid with estimated currents
 top-ir-early: $(TOP)/ir_early.rpt
@@ -146,6 +155,36 @@ $(TOP)/base_dft_routed.png: $(TOP)/final.def flow/base_dft/route_image.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) QUAD_LEF=$(TOP_QUAD_LEF) \
 		$(OPENROAD) -no_splash -exit flow/base_dft/route_image.tcl > $(TOP)/route_image.log 2>&1 \
 		|| { tail -20 $(TOP)/route_image.log; exit 1; }
+
+# base_dft: the views that chip integration reads, and the GDS
+# They read the same partition views as the top's own stages.
+TOP_VIEW_DIR := $(TOP)/views
+TOP_CORNERS := ss tt ff
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_VIEW_DIR)/base_dft,.lef .v .spef) \
+	$(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/base_dft_$(corner).lib) \
+	$(foreach mode,$(TOP_MODES),$(TOP_VIEW_DIR)/base_dft_$(mode).sdc)
+top-handoff-views: $(TOP_HANDOFF_VIEWS)
+top-handoff: $(TOP)/final.gds top-handoff-views
+
+# base_dft: netlist without the fill, abstract and extracted parasitics
+$(TOP_VIEW_DIR)/base_dft.lef $(TOP_VIEW_DIR)/base_dft.v $(TOP_VIEW_DIR)/base_dft.spef &: $(TOP)/final.def \
+		flow/base_dft/handoff.tcl
+	@echo "netlist, abstract and parasitics of base_dft"
+	@FLOW_BUILD=$(TOP) $(call layout,flow/base_dft/handoff.tcl,$(TOP)/handoff.log)
+
+# base_dft: timing views, one session a corner, each with the partition's view of its corner
+$(TOP_VIEW_DIR)/base_dft_%.lib: $(TOP)/final.def $(TOP_VIEW_DIR)/base_dft.spef $(call top_quad_lib,%) \
+		views/rfuse_64x16_%.lib $(TOP_SDC) flow/common/corners.tcl flow/base_dft/views.tcl
+	@echo "timing view of base_dft at $*"
+	@FLOW_BUILD=$(TOP) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) QUAD_LIB=$(call top_quad_lib,$*) \
+		$(call layout,flow/base_dft/views.tcl,$(TOP)/views_$*.log)
+
+# base_dft: each mode's constraints against the built tree, at the slow corner
+$(TOP_VIEW_DIR)/base_dft_%.sdc: $(TOP)/final.def $(TOP_VIEW_DIR)/base_dft.spef $(call top_quad_lib,ss) $(TOP_SDC) \
+		flow/common/corners.tcl flow/base_dft/modes.tcl
+	@echo "constraints of base_dft in $* mode"
+	@FLOW_BUILD=$(TOP) FLOW_MODE=$* QUAD_LIB=$(call top_quad_lib,ss) \
+		$(call layout,flow/base_dft/modes.tcl,$(TOP)/modes_$*.log)
 
 clean-top:
 	rm -rf $(TOP)

@@ -1,6 +1,6 @@
 # base_dft sign-off configuration
 
-include = "signoff/base_dft.limits.toml"
+include = ["signoff/base_dft.limits.toml", "signoff/base_dft_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -59,6 +59,10 @@ mode = "lanetest"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+# The SRAMs' power for IR, as the specification gives it (their views carry none). The partitions
+# take the power of their own sign-off run.
+macro_mw.fakeram_256x64 = 1.2
+macro_mw.fakeram7_2048x39 = 2.0
 
 # Scan, added by the layout flow
 [[inserted]]

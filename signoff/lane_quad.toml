@@ -110,6 +110,8 @@ mode = "lanetest"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+# The SRAMs' power for IR, as the specification gives it (their views carry none)
+macro_mw.fakeram_256x128 = 2.4
 
 # Scan, added by the layout flow
 [[inserted]]
