@@ -926,7 +926,7 @@ Resets
    * - wrapper reset alone
      - The WIR becomes ``WS_BYPASS``, boundary update stages clear, the configuration and status WDRs clear. Every running channel stops as by ``run_stop``, and every channel's ``lane_mode`` is cleared, so the generators do not return when the reset ends. The handshake is cleared at both ends. A packet that the core had taken completes, but its response is not reported.
    * - either reset
-     - The boundary drive and the lane mode are forced off at once, without a clock, so every lane passes through.
+     - The boundary drive and the lane mode are forced off at once, without a clock, so every lane passes through within 1.78 ns (two core periods) of the reset pin's assertion.
 
 The handshake flags and their synchronizers are cleared asynchronously by
 either reset, so that a clock that is stopped during the reset cannot leave a

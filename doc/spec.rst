@@ -337,7 +337,11 @@ A reset of one domain alone has these outcomes, listed in full in
 ``doc/interface.rst`` (Resets):
 
 * Either reset forces both lane selects off at once, without a clock, so the
-  lanes pass through as the 1500 rule on WRSTN requires.
+  lanes pass through as the 1500 rule on WRSTN requires. Nothing samples that
+  edge, and its bound is two core periods (1.78 ns) from the die's reset pin
+  to the die's lane pins. A partition takes one period of it from its own
+  reset pin, and the top's reset distribution and the partitions' boundary
+  drive chain the rest.
 * A core reset stops runs, BIST, allocation and fuse operations, and the lanes
   stay unrepaired until the remap is reloaded. The wrapper keeps its WIR, its
   boundary register and its sticky flags.
@@ -595,8 +599,14 @@ Link, wrapper serial, scan and static test pins use the west and east edges
 at matching heights over the whole height, so that abutted copies line up.
 Clock and reset pins are near the south-west corner.
 
-The base_dft die is about 970 x 90 um, with channels of 10 um between the
-blocks.
+The base_dft die is 1,092.2 x 105.8 um, with channels of 9.71 um between the
+blocks. It is built up from the partition's outline: four partitions of
+219.78 um, four channels, the spine and a channel of 2.16 um at each end make
+the width, and a partition's 88.56 um with a strip of 8.64 um at the north and
+south edges makes the height. The plan's first estimate was about 970 x 90 um
+(87,300 um2), made from a partition of 186 x 74 um before synthesis. The die
+is 115,600 um2, so the block takes 28,300 um2 more than that estimate, and
+because the DRAM stack fixes the die size, that area comes out of the PHY.
 
 .. list-table::
    :header-rows: 1
@@ -621,10 +631,11 @@ blocks.
      - ``u_quad3``, channels 12 to 15
      - R0
 
-Four partitions and four channels take 784 um, which leaves about 186 um for
-the spine, enough for the 166.6 um of the turned fail-log SRAM. The mirrored
+Four partitions and four channels take 918 um. The spine is 168.8 um wide,
+enough for the 166.6 um of the turned fail-log SRAM with its halos, and 188.2
+um with its two channels. The mirrored
 partitions face the spine with their west edges. The partitions' north and
-south edges lie within a strip of about 8 um at each die edge, which holds the
+south edges lie within a strip of 8.64 um at each die edge, which holds the
 top's lane port cells. The south strip also carries the clocks and resets to
 the outer partitions. Top-level wrapper and test ports sit on the spine's
 south edge, and scan outputs at the die's west and east ends. base_dft routes

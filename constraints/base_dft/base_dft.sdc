@@ -174,14 +174,15 @@ if {$sdc_mode ne "shift"} {
         # A lane input on core_clk reaches the boundary registers on wrck as a held word
         set_max_delay 889 -from $lane_inputs -to [get_clocks wrck]
     }
-    # A reset reaches its synchronizers within a core period
-    set_max_delay 889 -ignore_clock_latency -from $resets
+    # A reset's assertion reaches every synchronizer and register of the die within two core
+    # periods, each partition taking one of them from its own pin
+    set_max_delay 1778 -ignore_clock_latency -from $resets
     # The wrapper reset also holds wsp_wso low through logic, and the tester reads that port 4 ns before a wrck edge, so it keeps the wrck period
     set_max_delay 10000 -ignore_clock_latency -from [get_ports wrstn] -to [get_ports wsp_wso]
-    # A reset turns the TSV lanes to pass-through without a clock and nothing samples that edge, so its core period counts at the die's pins, past the 355 ps outside
-    set_max_delay 1244 -ignore_clock_latency -from $resets -to $tsv_outputs
-    # A reset turns the PHY lanes to pass-through without a clock and nothing samples that edge, so its core period counts at the die's pins, past the 400 ps outside
-    set_max_delay 1289 -ignore_clock_latency -from $resets -to $phy_outputs
+    # A reset turns the TSV lanes to pass-through without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 355 ps outside
+    set_max_delay 2133 -ignore_clock_latency -from $resets -to $tsv_outputs
+    # A reset turns the PHY lanes to pass-through without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 400 ps outside
+    set_max_delay 2178 -ignore_clock_latency -from $resets -to $phy_outputs
     # A reset's release is retimed by its synchronizer, so the raw pin has no hold check
     set_false_path -hold -from $resets
 }
