@@ -7,7 +7,10 @@ worked through step by step, with the fix that the specification now carries
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``), the project's own checks by their make targets. A cell marked
 planned names a run that does not exist yet. Whether each run passes today
-stands in the README and in ``signoff/pending``.
+stands in the README and in ``signoff/pending``. The change in row S7
+turned the plan's floorplan around, so it was reviewed the same way, from the
+requirements and the specification alone, and rows S8 to S13 are that
+review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +184,47 @@ stands in the README and in ``signoff/pending``.
      - The routed partition of ``make quad-final`` and its sign-off run
        (``runs/lane_quad_route.rst``), and ``make check-floorplan-faults``
        with a mirrored and a turned SRAM
+   * - **S8** (review of S7) With the partition at 219.8 x 88.6 um, four
+       partitions and four channels take 918 um and the turned fail-log SRAM
+       170.6 um with its halos, so the plan's die of about 970 x 90 um could
+       not hold the top, and a strip of 0.7 um could not hold the lane port
+       cells.
+     - serious
+     - The spec states the die as built, 1,092.2 x 105.8 um, and the
+       28,300 um2 that it takes from the PHY.
+     - ``make top-floorplan`` (die, strips and channels in its log)
+   * - **S9** (review of S7) The top turns its 2048x39 and 256x64 SRAMs,
+       whose pins are built like the 256x128's, so by the rule behind S7 no
+       pin of them can be reached. The 2048x39 (166.6 um) cannot stand in a
+       die 105.8 um high.
+     - serious
+     - The top routes to the turned pins through run-time LEF copies whose
+       pins are widened by 36 nm each way. The sign-off routing and LVS
+       checks read the kit's own LEFs, so they judge whether every wire
+       meets the real pin. The 256x64 could stand upright and is not yet.
+     - The top's whole sign-off run (``runs/base_dft_signoff.rst``)
+   * - **S10** (review of S7) The SRAMs' y position puts their pin centres
+       9 nm off the M4 tracks.
+     - moderate
+     - None in the floorplan: the router reaches every pin.
+     - The partition's sign-off routing and LVS checks
+   * - **S11** (review of S7) No figure showed the pass-through closing at the
+       new height of 87.5 um.
+     - moderate
+     - The routed lane takes 78 ps pin to pin (83.5 ps from the input's
+       external delay) against the partition's 79 ps, and the spec points to
+       the run records.
+     - ``runs/lane_quad_route.rst``, sign-off timing of the partition
+   * - **S12** (review of S7) Figures a verifier needs were missing: strap
+       widths, the edge pins' layer, the voltage of the IR percentages, the
+       south edge's 192 pins, and where a mirrored copy keeps its pins on the
+       top's tracks.
+     - minor
+     - The spec states them.
+     - Review of the spec
+   * - **S13** (review of S7) The top's IR reasoning used the old die height
+       and the partition power estimated before synthesis.
+     - minor
+     - The spec uses 48 x 105.8 um per bump and the partition power from
+       sign-off's analysis.
+     - Sign-off IR of both levels and ``make check-ir``

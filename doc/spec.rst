@@ -577,26 +577,37 @@ in two back-to-back pairs:
 
 A halo of 2 um keeps cells off each SRAM, and the lane pins keep 4 um from
 each pin edge, where the SRAM's nets leave it. The M5 straps of the power grid
-come as a VDD and a VSS strap in every 5.376 um, and every SRAM pin edge lies
-midway between two of them, 1.344 um from each, so that no strap or grid via
-stands beside the pins. The gap of 1.504 um inside each pair puts the pair's
-other pin edge on the same step. Over the SRAMs the M5 straps reach the
-macros' M4 supply stripes by single vias, and the M6 straps, which are the
-partition's supply pins, cross every column.
+are 0.120 um wide and come as a VDD and a VSS strap in every 5.376 um, and
+every SRAM pin edge lies midway between two of them, 1.344 um from each, so
+that no strap or grid via stands beside the pins. The strap outside the pin
+edge then lies over the halo, where no rails run, so one more strap of that
+net stands 0.3 um inside the rows beside each pin edge. The gap of 1.504 um
+inside each pair puts the pair's other pin edge on the same step. Over the
+SRAMs the M5 straps reach the macros' M4 supply stripes by single vias. The
+M6 straps, 0.288 um wide with VDD and VSS 0.096 um apart in every 5.4 um, are
+the partition's supply pins and cross every column.
+
+The SRAMs stand at y = 2.304 um, a multiple of the 0.048 um M4 pitch, which
+puts their pin centres 9 nm off the M4 tracks. The router reaches every pin
+there, and the sign-off routing and LVS checks of the partition pass.
 
 TSV pins lie on the north edge and PHY pins on the south edge, on M5, with
 channel 0 at the west. Each lane's two pins are at the same x, which makes the
 crossing as long as the partition is high, and no lane pin lies over an SRAM
 column, because each lane's input cell stands at its pin. In its own span each
-channel's 96 lanes and its two repair pins share the M5 tracks that keep their
-spacing to the straps: 194 pins on each edge on 598 to 628 free tracks, one pin
-in three tracks. The lane gates stand 36 um inside their output edge. Signals
+channel's lane pins share the M5 tracks that keep their spacing to the
+straps: 194 on the north edge (96 in, 96 out and the two repair pins) and 192
+on the south edge, on 598 to 628 free tracks, one pin in three tracks. The lane gates stand 36 um inside their output edge. Signals
 between the channels cross an SRAM pair on M6, 35 um with no room for a
 buffer, so the three reset synchronizers, whose outputs reach the selects of
 every lane, are fixed in the middle of the core.
 
-Link, wrapper serial, scan and static test pins use the west and east edges
-at matching heights over the whole height, so that abutted copies line up.
+Link, wrapper serial, scan and static test pins use the west and east edges,
+on M4, at matching heights over the whole height, so that abutted copies line
+up. The partition is 219.78 um wide, 0.036 um over a whole number of M5
+pitches, so a mirrored copy keeps its M5 pins on the top's tracks only at an
+x origin of 0.012 or 0.036 um modulo 0.048 um. The top places u_quad0 at
+2.724 um and u_quad1 at 232.212 um.
 Clock and reset pins are near the south-west corner.
 
 The base_dft die is 1,092.2 x 105.8 um, with channels of 9.71 um between the
@@ -656,13 +667,17 @@ Power and IR drop
 
 The power virus is a test run on all 16 channels with PRBS31 launched on both
 sides of all lanes, bins of two steps and a few failing lanes, at 1.125 GHz.
-A lane_quad is estimated at about 26 mW before synthesis, about 1.9 W/mm2.
+A lane_quad was estimated at about 26 mW before synthesis. Sign-off's power
+analysis of the routed partition at the workload gives 40.2 mW for its cells
+(2.1 W/mm2 of its die), and its four SRAMs add 9.6 mW. Every percentage of
+drop below is of the 0.7 V supply of the typical corner, at which sign-off
+analyses power.
 
 Static IR drop must stay within 3% per rail at 1.25 times that power, flat.
 Because the drops of the levels add, the 3% is shared out between them. Static
 drop scales with current, so each level's limit at the workload's power is its
 share divided by 1.25. The top takes the larger share because a die two bumps
-tall gives each rail only one bump per 4,320 um2 (48 x 90 um).
+tall gives each rail only one bump per 5,080 um2 (48 x 105.8 um).
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +700,7 @@ tall gives each rail only one bump per 4,320 um2 (48 x 90 um).
      - 2.4%
 
 The IR analysis counts each 256x128 SRAM at 2.4 mW, the 256x64 at 1.2 mW and
-the 2048x39 at 2.0 mW, less what its Liberty already gives.
+the 2048x39 at 2.0 mW, on top of the little that its Liberty gives.
 
 A lane_quad routes M1 to M6 and brings its grid out to M6 pins. base_dft drops
 M7 straps onto those pins and carries an M8 and M9 mesh from bumps on a 48 um
