@@ -76,14 +76,7 @@ if {$sdc_mode eq "shift"} {
 }
 set_input_delay {*}$lane_clock -max $tsv_in $tsv_inputs
 set_input_delay {*}$lane_clock -max $phy_in $phy_inputs
-if {$sdc_mode in {shift wrapper}} {
-    # The top counts its lane ports from its own mean clock arrival, which this partition's
-    # boundary registers can trail by up to half the hierarchy's 100 ps skew. The lanes on wrck
-    # keep that margin for hold at their captures, with the delay on the capture branch alone.
-    set_input_delay {*}$lane_clock -min -50 $lane_inputs
-} else {
-    set_input_delay {*}$lane_clock -min 0 $lane_inputs
-}
+set_input_delay {*}$lane_clock -min 0 $lane_inputs
 set_output_delay {*}$lane_clock -max $tsv_out $tsv_outputs
 set_output_delay {*}$lane_clock -max $phy_out $phy_outputs
 set_output_delay {*}$lane_clock -min 0 [concat $tsv_outputs $phy_outputs]
