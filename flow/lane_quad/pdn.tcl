@@ -20,30 +20,33 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
     -offset $strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -starts_with POWER
 
-# Edge straps beside the SRAM pin edges
-# The strap 1.344 um outside each pin edge lies over the halo, where no rails run, so that net's
-# rails ended up to 4.7 um from their next strap, and the clock buffers at those row ends took the
-# block's worst drop. One more strap of that net stands 0.3 um inside the rows.
+# Edge straps at row ends
+# Rows end at each SRAM's halo and at the core's west and east edges. Where the nearest strap of
+# a net lies more than half a pitch inside such a row end, that net's rails ran up to 5 um to
+# it, and the cells at the row ends took the block's worst drop. One more strap of that net
+# stands 0.3 um inside the rows there.
 set edge_strap_inset 0.3
+set row_ends [list [list $core_margin 1] [list [expr {[[[ord::get_db_block] getCoreArea] xMax] / double($dbu)}] -1]]
 foreach inst $srams {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R0"} {
-        set pin_edge [expr {[$box xMin] / double($dbu)}]
-        set side -1
+        lappend row_ends [list [expr {[$box xMin] / double($dbu) - $sram_halo}] -1]
     } else {
-        set pin_edge [expr {[$box xMax] / double($dbu)}]
-        set side 1
+        lappend row_ends [list [expr {[$box xMax] / double($dbu) + $sram_halo}] 1]
     }
-    set halo_strap [expr {$pin_edge + $side * $strap_pitch / 4.0}]
-    set steps [expr {($halo_strap - $core_margin - $strap_offset) / ($strap_pitch / 2.0)}]
-    if {abs($steps - round($steps)) > 0.01} {
-        error "pdn: the pin edge of [$inst getName] at $pin_edge um is not midway between two straps"
+}
+foreach row_end $row_ends {
+    lassign $row_end edge side
+    foreach net {VDD VSS} first [list $strap_offset [expr {$strap_offset + $strap_pitch / 2.0}]] {
+        set phase [expr {fmod($side * ($core_margin + $first - $edge), $strap_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+        if {$phase <= $strap_pitch / 2.0} continue
+        set center [expr {$edge + $side * ($edge_strap_inset + $strap_width / 2.0)}]
+        add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch -number_of_straps 1 \
+            -offset [format %.3f [expr {$center - $core_margin}]] -nets $net
+        stage_log [format "edge strap %s at %.3f um, the regular strap %.3f um inside the row end at %.3f um" \
+            $net $center $phase $edge]
     }
-    set net [expr {round($steps) % 2 == 0 ? "VDD" : "VSS"}]
-    set center [expr {$pin_edge + $side * ($sram_halo + $edge_strap_inset + $strap_width / 2.0)}]
-    add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch -number_of_straps 1 \
-        -offset [format %.3f [expr {$center - $core_margin}]] -nets $net
-    stage_log [format "edge strap %s at %.3f um beside %s" $net $center [$inst getName]]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
