@@ -317,12 +317,11 @@ module lane_link (
   end
 
   // Chain the status
+  // Place the fail bits with a shift, not an indexed part-select write. The partition's mutant
+  // analysis reads that write as a select with a negative base, which the simulator gets wrong.
   logic [15:0] placed_fail;
 
-  always_comb begin
-    placed_fail = '0;
-    placed_fail[4 * quad_id +: 4] = bist_fail;
-  end
+  assign placed_fail = 16'(bist_fail) << (4 * quad_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
