@@ -59,8 +59,8 @@ mode = "lanetest"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-# The SRAMs' power for IR, as the specification gives it (their views carry none). The partitions
-# take the power of their own sign-off run.
+# The SRAMs' power for IR, as the specification gives it, added to what their views give. The
+# partitions take the power of their own sign-off run.
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram7_2048x39 = 2.0
 
@@ -70,6 +70,121 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, so the RTL leaves scan_in unread and scan_out at 0"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = [
+    "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2",
+    "u_core_handshake_reset_sync.sync_stage1", "u_core_handshake_reset_sync.sync_stage2",
+    "u_wrapper_handshake_reset_sync.sync_stage1", "u_wrapper_handshake_reset_sync.sync_stage2",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "The spine synchronizes core_rst_n on the core tree, and the AND of both resets on each tree for the handshake flags, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["wrstn"]
+to = [
+    "u_wrapper_reset_sync.sync_stage1", "u_wrapper_reset_sync.sync_stage2",
+    "u_core_handshake_reset_sync.sync_stage1", "u_core_handshake_reset_sync.sync_stage2",
+    "u_wrapper_handshake_reset_sync.sync_stage1", "u_wrapper_handshake_reset_sync.sync_stage2",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "The spine synchronizes wrstn on wrck, and the AND of both resets on each tree for the handshake flags, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
+
+# Raw resets behind the bypass
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = [
+    "u_command_engine.packet_acknowledge", "u_command_engine.response_due", "u_command_engine.response_toggle",
+    "u_command_engine.core_ready", "u_command_engine.loaded_flag", "u_command_engine.u_request_sync.*",
+    "u_packet_port.packet_request", "u_packet_port.awaiting_response", "u_packet_port.response_taken",
+    "u_packet_port.u_acknowledge_sync.*", "u_packet_port.u_response_sync.*", "u_packet_port.u_ready_sync.*",
+    "u_packet_port.u_loaded_sync.*",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "The handshake flags and their synchronizers are cleared asynchronously by the synchronized AND of both resets (design specification, Clocks and resets). Synthesis maps the test-mode bypass of each handshake reset synchronizer to an OA222 that also holds the consensus term of that AND with sync_stage2, and that term is the only way core_rst_n reaches these clears past the synchronizer. With test_mode at 0 the gate reduces to sync_stage2, so the clears assert at once and release on the synchronizer's second edge, as in the RTL."
+
+[[crossing]]
+scheme = "other"
+from = ["wrstn"]
+to = [
+    "u_command_engine.packet_acknowledge", "u_command_engine.response_due", "u_command_engine.response_toggle",
+    "u_command_engine.core_ready", "u_command_engine.loaded_flag", "u_command_engine.u_request_sync.*",
+    "u_packet_port.*", "u_wrapper_port.*",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "The handshake flags are cleared asynchronously by the synchronized AND of both resets, and the WIR, WBY, configuration and status registers take wrstn's own synchronizer as a synchronous reset (design specification, Clocks and resets). Synthesis maps the test-mode bypass of these synchronizers to OA222 gates that also hold the consensus term of the raw reset with sync_stage2, and that term is the only way wrstn reaches these registers past the synchronizers. With test_mode at 0 each gate reduces to sync_stage2, so the resets assert at once and release on the synchronizer's second edge, as in the RTL."
+
+# Packet handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_port.packet_request"]
+to = ["u_command_engine.u_request_sync.sync_stage1"]
+reason = "The request toggle of an accepted packet, taken into the core domain by a two-stage synchronizer on core_clk (design specification, Wrapper access and commands)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_engine.packet_acknowledge", "u_command_engine.response_toggle", "u_command_engine.core_ready", "u_command_engine.loaded_flag"]
+to = [
+    "u_packet_port.u_acknowledge_sync.sync_stage1", "u_packet_port.u_response_sync.sync_stage1",
+    "u_packet_port.u_ready_sync.sync_stage1", "u_packet_port.u_loaded_sync.sync_stage1",
+]
+reason = "The acknowledge and response toggles and the core_ready and remap_loaded flags, each a single core_clk register taken to wrck by its own two-stage synchronizer (interface specification, Configuration packets and Status WDR)"
+
+# Held packet and response
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_port.packet_address", "u_packet_port.packet_payload", "u_packet_port.packet_tag", "u_packet_port.packet_write"]
+to = ["u_command_engine.command_address", "u_command_engine.command_payload", "u_command_engine.command_tag", "u_command_engine.command_write"]
+reason = "The accepted packet is held on wrck from its request toggle until the acknowledge returns, and the core loads it only on take, which follows from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_engine.response_data", "u_command_engine.response_tag", "u_command_engine.response_error"]
+to = ["u_packet_port.last_data", "u_packet_port.last_tag", "u_packet_port.last_error"]
+reason = "The response is written on core_clk in the cycle that flips response_toggle and holds until the next packet completes, which the wrapper cannot accept before this response arrives. The wrapper loads it only on response_arrived, which follows from the response synchronizer."
+
+# Resets into the partitions
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "wrstn"]
+to = ["u_quad*.core_rst_n", "u_quad*.wrstn"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "Both resets reach the partitions as they come from the pins, and each partition synchronizes them on its own trees (design specification, Clocks and resets). The partition's sign-off configuration lists those synchronizers."
+
+# Chain links outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_quad*.scan_out", "u_spare_allocator.memory_wdata"]
+to = ["u_quad*.scan_in", "scan_out"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "The scan chains run from scan_in through an inner and an outer partition, or through the spine, to scan_out, stitched after placement. Outside shift mode scan_en is 0, so a chain link reaches only scan-in pins whose data no flop takes, and nothing samples scan_out. Shift mode times the chains on wrck, which then clocks every register."
+
+# Repair pins in wrapper access
+[[crossing]]
+scheme = "other"
+from = ["u_quad*.tsv_rep_data", "u_quad*.tsv_rep_valid"]
+to = ["tsv_rep_data", "tsv_rep_valid"]
+modes = ["wrapper"]
+reason = "The repair pins are a serial bus on core_clk from each partition to the DRAM dies (interface specification, Repair pins). Wrapper mode times them with the TSV lanes on wrck, but no boundary cell drives or captures them."
+
+# Lanes into the partitions
+[[crossing]]
+scheme = "other"
+from = ["tsv_rx", "phy_rx"]
+to = ["u_quad*.tsv_rx", "u_quad*.phy_rx"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "Each lane pin feeds its partition's pass-through and is captured there on both clocks. The capture on the clock that the mode does not time the lanes on is asynchronous by design: the boundary cells sample mission and test traffic on wrck (the IEEE 1500 SAMPLE case, interface specification, The 1500 wrapper), and in wrapper access the compare capture is read by no run. The partition's sign-off configuration lists both captures."
+
+# Lockup latches between the wrck and core_clk segments of a chain
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a lockup latch holds a chain's bit for half a period where the chain crosses from one clock tree to the other"
 
 # Coverage exclusions
 [[coverage.exclude]]

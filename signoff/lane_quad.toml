@@ -110,7 +110,7 @@ mode = "lanetest"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-# The SRAMs' power for IR, as the specification gives it (their views carry none)
+# The SRAMs' power for IR, as the specification gives it, added to what their views give
 macro_mw.fakeram_256x128 = 2.4
 
 # Scan, added by the layout flow
@@ -125,3 +125,98 @@ reason = "the chains are stitched after global placement, so the RTL leaves scan
 what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch holds a chain's bit for half a period where the chain crosses from one clock tree to the other"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "core_ready comes from a two-stage synchronizer on core_clk, which asserts at once and releases on the second core_clk edge (design specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["wrstn"]
+to = ["u_wrap_reset_sync.sync_stage1", "u_wrap_reset_sync.sync_stage2", "u_wrap_core_reset_sync.sync_stage1", "u_wrap_core_reset_sync.sync_stage2"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "wrstn has a two-stage synchronizer on wrck for the boundary cells and a second one on core_clk, where it stops runs and clears lane mode (design specification, Clocks and resets)"
+
+# Raw resets behind the bypass
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = [
+    "u_channel_*.enable_q", "u_channel_*.pattern_q", "u_channel_*.compare_side_q", "u_channel_*.test_remap_q",
+    "u_channel_*.lane_mode_q", "u_channel_*.seed_q", "u_channel_*.latency_q", "u_channel_*.steps_q",
+    "u_channel_*.bin_size_q", "u_channel_*.bin_count_q", "u_channel_*.remap_q", "u_channel_*.phy_remap_q",
+    "u_channel_*.mask_q", "u_channel_*.u_clock_gate.u_icg.ENA", "u_channel_*.u_run.*", "u_channel_*.u_launch.word",
+    "u_channel_*.u_compare.sticky", "u_channel_*.u_compare.g_counter[*].count_q", "u_channel_*.u_bitmap.*",
+    "u_channel_*.u_records.*", "u_channel_*.u_repair.*", "u_link.*", "u_mbist.*",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "Synthesis maps the synchronizer's test-mode bypass (test_mode ? core_rst_n : sync_stage2) and its complement to OA222 gates that also hold the consensus term of core_rst_n with sync_stage2, and that term is the only way core_rst_n reaches core_ready past the synchronizer. With test_mode at 0 each gate reduces to sync_stage2 & (sync_stage2 | core_rst_n), which is sync_stage2, so these synchronous resets assert at once and release on the synchronizer's second edge, as in the RTL."
+
+[[crossing]]
+scheme = "other"
+from = ["wrstn"]
+to = [
+    "u_channel_*.u_boundary.update_q", "u_channel_*.u_boundary.u_update_gate.u_icg.ENA", "u_channel_*.lane_mode_q",
+    "u_channel_*.u_run.running_q", "u_channel_*.u_run.receive_q", "u_channel_*.u_run.capture_last",
+]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "Synthesis maps the test-mode bypass of both wrstn synchronizers to AO222 and OA222 gates that also hold the consensus term of wrstn with sync_stage2, and that term is the only way wrstn reaches wrap_ready and wrap_core_ready past the synchronizers. With test_mode at 0 each gate equals its sync_stage2, so the update stages, lane mode and the run stop assert at once and release on the synchronizer's second edge, as in the RTL."
+
+# Boundary cells sampling the lanes
+[[crossing]]
+scheme = "other"
+from = ["tsv_rx", "phy_rx"]
+to = ["u_channel_*.u_boundary.shift_q"]
+modes = ["mission", "lanetest"]
+reason = "Under WS_PRELOAD the lanes pass through while the boundary cells capture them on wrck, the IEEE 1500 SAMPLE case (interface specification, The 1500 wrapper, Instructions and Boundary register). Mission and test traffic is asynchronous to wrck by design, and a cell may take either value of a lane that switches at the capture edge."
+
+# Lanes at the compare in wrapper access
+[[crossing]]
+scheme = "other"
+from = ["tsv_rx", "phy_rx"]
+to = ["u_channel_*.u_compare.capture_q"]
+modes = ["wrapper"]
+reason = "In wrapper access the lanes carry boundary data on wrck. The compare's capture register runs on the channel's gated clock, which is enabled only while the channel is busy or loads a run or the core is in reset, and the flags and counters take it only under capture_valid, which only a run sets. A run under EXTEST would compare boundary data in place of its pattern, so the lane test is run in lanetest mode with the boundary drive off."
+
+# Lane sources under EXTEST
+[[crossing]]
+scheme = "static"
+from = ["u_channel_*.remap_q", "u_channel_*.phy_remap_q", "u_channel_*.test_remap_q", "u_channel_*.lane_mode_q"]
+to = ["tsv_tx", "phy_tx"]
+modes = ["wrapper"]
+reason = "CH_REMAP and the test_remap and lane_mode bits of CH_CONTROL change only on a register write, a reset or the remap load after a core reset, and otherwise hold. In wrapper access the boundary drive overrides them while both resets are released, and during a wrapper reset only the held remap steers the pass-through."
+
+[[crossing]]
+scheme = "other"
+from = ["u_channel_*.u_launch.word"]
+to = ["tsv_tx", "phy_tx"]
+modes = ["wrapper"]
+reason = "The generator word reaches the lane gates only under lane mode without the boundary drive. Wrapper mode holds the drive on, either reset forces both selects off, and a wrapper reset clears lane_mode, so the word drives no lane in this mode beyond the instant in which a wrapper reset asserts."
+
+# Resets turning the lanes to pass-through
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.sync_stage2", "u_wrap_core_reset_sync.sync_stage2"]
+to = ["tsv_tx", "phy_tx", "tsv_rep_data", "tsv_rep_valid"]
+modes = ["wrapper"]
+reason = "Either reset forces both lane selects off at once, without a clock, so the lanes pass through as the 1500 rule on WRSTN requires, and a core reset holds the repair pins low (design specification, Clocks and resets, and interface specification, Resets and Repair pins). These outputs leave the boundary drive only while a reset lasts, and change only when it asserts or releases."
+
+# Repair pins in wrapper access
+[[crossing]]
+scheme = "other"
+from = ["u_channel_*.u_repair.data_q", "u_channel_*.u_repair.valid_q"]
+to = ["tsv_rep_data", "tsv_rep_valid"]
+modes = ["wrapper"]
+reason = "The repair pins are a serial bus on core_clk to the DRAM dies, with data and valid launched together from core_clk registers (interface specification, Repair pins). Wrapper mode times them with the TSV lanes on wrck, but no boundary cell drives or captures them."
+
+# Chain ends outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["u_channel_*.u_boundary.shift_q", "u_channel_*.u_boundary.update_q"]
+to = ["scan_out"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "These boundary cells end scan chains that are stitched after placement. scan_out is read only while shifting in shift mode, where every register runs on wrck. The other modes time the chain pins on core_clk for the scan flops' SI checks, and nothing samples scan_out there."
