@@ -7,8 +7,9 @@ SIGNOFF ?= signoff
 .PHONY: ci quad-equiv quad-fault check-floorplan-faults
 
 # CI: each step is timed, and the first that fails stops the run
-# Mutants need a passing bench, so the function step fails until the bench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants need a passing bench, so the function step fails until the bench passes. Coverage runs
+# from the RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ci_step = start=$$(date +%s); echo "ci: $(1)"; \
 	if $(2); then status=passed; else status=FAILED; fi; \
 	echo "ci: $(1): $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
