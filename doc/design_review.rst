@@ -198,11 +198,11 @@ review's findings.
        pin of them can be reached. The 2048x39 (166.6 um) cannot stand in a
        die 105.8 um high.
      - serious
-     - The top routes to the turned pins through run-time LEF copies whose
-       pins are widened by 36 nm each way. The sign-off routing and LVS
-       checks read the kit's own LEFs, so they judge whether every wire
-       meets the real pin. The 256x64 could stand upright and is not yet.
-     - The top's whole sign-off run (``runs/base_dft_signoff.rst``)
+     - The 256x64 and the fuse array stand upright. Each pin of the turned
+       2048x39 gets a stub of M4 outside the macro and a via of the
+       design's own on it, on which the router ends.
+     - The top's sign-off routing and LVS checks (run record "base_dft,
+       spine macros on the kit's own LEFs")
    * - **S10** (review of S7) The SRAMs' y position puts their pin centres
        9 nm off the M4 tracks.
      - moderate

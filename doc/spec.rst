@@ -652,6 +652,28 @@ the outer partitions. Top-level wrapper and test ports sit on the spine's
 south edge, and scan outputs at the die's west and east ends. base_dft routes
 signals up to M7.
 
+The fail-log SRAM cannot stand in a die 105.8 um high, so it lies turned 90
+degrees (R90) along the spine's north edge with its pins facing south. The
+fuse array (R0, pins west) and the remap SRAM (MY, pins east) stand upright
+back to back on the spine's south edge below it, and their pins are entered
+along their own M4 tracks, as in the partition. The top's M5 straps alternate
+between VDD and VSS every 2.7 um. Each upright pin edge lies midway between
+two of them, and the 1.64 um between the two backs puts the second pin edge
+on the same step while leaving no row between the macros. The upright macros
+stand at y = 0.576 um, a multiple of the M4 pitch, which puts every pin on a
+track. Over them the M5 straps reach their M4 supply stripes by single vias.
+The fail log's M4 stripes run north-south under the M6 straps, which reach
+them by stacked vias.
+
+No via of the kit fits on a pin of the turned fail log, because its M4 pad
+leaves the 24 nm pin and meets the obstruction of the whole macro. Each pin
+therefore gets a stub of M4, as wide as the pin, from 72 nm outside the macro
+edge over the pin, and a via of the design's own whose M4 and M5 pads lie
+along the stub, centred 48 nm outside the edge. The router routes against a
+run-time copy of the LEF in which each pin holds the stub and the via's M5
+pad, and ends on that pad. The final stage draws every stub and via as wire
+of its net, so the layout holds to the kit's LEF.
+
 Clock tree and skew
 -------------------
 

@@ -18,3 +18,4 @@ lane_quad-route-2,2026-12-20,02c7d1a,final (routed; GDS and views),-40.2,-27217,
 lane_quad-signoff-1,2026-12-20,02c7d1a,sign-off timing of route-2 (electrical failed; slack open),-4.4,-422.8,8.2,,,19132
 lane_quad-route-3,2026-12-20,working tree,final (routed; GDS and views),-41.7,-27419,3.7,0,0,19132
 lane_quad-signoff-2,2026-12-21,working tree,sign-off timing of route-3 (partial; slack open),-4.5,-320.5,8.6,,,19132
+base_dft-final-spine,2026-12-21,working tree on 6d7c0b0,final and GDS (sign-off routing and LVS pass),-71.1,-193071,6.3,0,0,114306

@@ -51,7 +51,9 @@ proc place_block {inst x y orientation toward x_pin {y_pin ""}} {
     global dbu
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    set x [expr {$x + [track_shift [lindex [pin_centre $inst $x_pin] 0] $toward]}]
+    if {$x_pin ne ""} {
+        set x [expr {$x + [track_shift [lindex [pin_centre $inst $x_pin] 0] $toward]}]
+    }
     if {$y_pin ne ""} {
         set y [expr {$y + [track_shift [lindex [pin_centre $inst $y_pin] 1]]}]
     }
@@ -125,21 +127,31 @@ foreach place $quad_places {
 
 # Place the spine's macros
 # The fail log, turned 90 degrees, lies along the north edge with its pins facing south into
-# the spine's logic. The fuse array and the remap SRAM, also turned, sit side by side on the
-# south edge with their pins facing north.
+# the spine's logic.
 set spine_middle [expr {$spine_x + $spine_width / 2.0}]
 set fail_log_y [expr {$die_height - $core_margin - $fail_log_short}]
 set fail_log_y [expr {$fail_log_y - [m6_clear_rows $fail_log_y -1] * $row_height}]
 place_block $fail_log [expr {$spine_middle - $fail_log_long / 2.0}] $fail_log_y R90 0 clk
-set fuse_width [microns [[$fuse getMaster] getHeight]]
-set remap_width [microns [[$remap getMaster] getHeight]]
-set south_group [expr {$fuse_width + 2 * $macro_halo + $remap_width}]
-set south_west [expr {$spine_middle - $south_group / 2.0}]
-set south_east [expr {$south_west + $south_group}]
-foreach {inst x} [list $fuse $south_west $remap [expr {$south_east - $remap_width}]] {
-    set top [expr {$core_margin + [microns [[$inst getMaster] getWidth]]}]
-    place_block $inst $x [expr {$core_margin + [m6_clear_rows $top 1] * $row_height}] R270 0 clk
+
+# The fuse array (R0, pins west) and the remap SRAM (MY, pins east) stand upright back to back on
+# the spine's south edge, each pin edge facing the spine's logic. Each pin edge lies midway
+# between two M5 straps, because a strap or its vias beside the edge would block the M4 entries
+# of the pins, and the gap between the two backs puts the far pin edge on the same step. The gap
+# stays under two halos, so that no row is left in it. The bottom edge is on the M4 pitch, which
+# puts every pin on a track.
+set fuse_width [microns [[$fuse getMaster] getWidth]]
+set remap_width [microns [[$remap getMaster] getWidth]]
+set strap_step [expr {$m5_pitch / 2.0}]
+set midway [expr {$core_margin + $m5_offset + $m5_pitch / 4.0}]
+set south_group [expr {$strap_step * ceil(($fuse_width + $remap_width) / $strap_step)}]
+if {$south_group - $fuse_width - $remap_width >= 2 * $macro_halo} {
+    error "floorplan: the gap between the fuse array and the remap SRAM would hold rows"
 }
+set south_west [expr {$midway + $strap_step * round(($spine_middle - $south_group / 2.0 - $midway) / $strap_step)}]
+set south_east [expr {$south_west + $south_group}]
+set south_y [expr {0.048 * ceil($core_margin / 0.048)}]
+place_block $fuse $south_west $south_y R0 0 "" clk
+place_block $remap [expr {$south_east - $remap_width}] $south_y MY 0 "" clk
 
 # Report the channels and strips
 set boxes [lmap inst $quads { $inst getBBox }]
@@ -228,7 +240,7 @@ source flow/base_dft/pdn.tcl
 
 # Check the blocks, supplies, pin edges and layers
 source flow/common/checks.tcl
-check_macros $quad_master {MY R0 R90 R270}
+check_macros $quad_master $macro_orientations
 check_supplies
 check_pin_sides {
     {tsv_* north M5}

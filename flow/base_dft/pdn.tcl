@@ -26,7 +26,7 @@ set m9_offset [strap_offset $first_x]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.4 -offset 1.35 -starts_with POWER
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 0.8 -starts_with POWER
@@ -43,10 +43,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $quad_master -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# Memories: turned 90 degrees, their M4 supply stripes run north-south under the M6 straps,
-# which reach them by stacked vias
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-    -cells [list $fail_log_master $remap_master $fuse_master] -halo {0 0 0 0}
-add_pdn_connect -grid memories -layers {M4 M6}
+# Fail log: turned 90 degrees, its M4 supply stripes run north-south under the M6 straps, which
+# reach them by stacked vias
+define_pdn_grid -name fail_log -voltage_domains CORE -macro -cells $fail_log_master -halo {0 0 0 0}
+add_pdn_connect -grid fail_log -layers {M4 M6}
 
+pdngen
+
+# Check that each upright pin edge lies midway between two M5 straps
+foreach inst [list $fuse $remap] {
+    set box [$inst getBBox]
+    set pin_edge [microns [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]]
+    set steps [expr {($pin_edge - $core_margin - $m5_offset - $m5_pitch / 4.0) / ($m5_pitch / 2.0)}]
+    if {abs($steps - round($steps)) > 0.01} {
+        error "pdn: the pin edge of [$inst getName] at $pin_edge um is not midway between two M5 straps"
+    }
+}
+
+# Upright macros: the M5 straps over each reach its M4 supply stripes by single vias. A macro grid
+# cuts the core grid around its macro, so it is built in a second pass on the finished core grid.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing -name core_built
+define_pdn_grid -name upright -voltage_domains CORE -macro -cells [list $remap_master $fuse_master] -halo {0 0 0 0}
+add_pdn_connect -grid upright -layers {M4 M5}
 pdngen

@@ -76,7 +76,7 @@ stage_save place
 # Hold the placement to the floorplan, scan and constraint targets
 source flow/common/checks.tcl
 check_endpoints $build_dir/place.unconstrained.rpt
-check_macros $quad_master {MY R0 R90 R270}
+check_macros $quad_master $macro_orientations
 check_supplies
 check_layers [lindex [split $signal_layers -] 1]
 with_spine_chains $spine_chains {

@@ -7,13 +7,17 @@ source flow/common/stage.tcl
 source flow/common/platform.tcl
 
 # Read the top's macros and the partition's abstract
-# The SRAMs and the fuse array come from run-time copies with their pins widened along the pin
-# edge, so that the router's landing on each pin of a macro turned 90 degrees stays on the pin.
+# The router ends on an M5 pad 48 nm outside each pin of the turned fail log, which a run-time
+# copy of its LEF adds with a stub of 72 nm. The final stage draws the stubs and vias as wire,
+# so that the layout holds to the kit's own LEF.
 source flow/base_dft/macro_pins.tcl
-foreach view [list $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lef/fakeram_256x64.lef views/rfuse_64x16.lef] {
-    widened_pin_lef $view $build_dir/[file tail $view] 0.036
-    read_lef $build_dir/[file tail $view]
-}
+set stub_length 0.072
+set stub_depth 0.048
+set stub_via_pad 0.046
+stubbed_pin_lef $platform_dir/lef/fakeram7_2048x39.lef $build_dir/fakeram7_2048x39.lef $stub_length $stub_depth
+read_lef $build_dir/fakeram7_2048x39.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef views/rfuse_64x16.lef
 read_lef $::env(QUAD_LEF)
 read_liberty $lib_dir/fakeram7_2048x39.lib
 read_liberty $lib_dir/fakeram_256x64.lib
@@ -44,6 +48,16 @@ set fail_log_master fakeram7_2048x39
 set remap_master fakeram_256x64
 set fuse_master rfuse_64x16
 
+# Orientations that each block may take. The remap SRAM and the fuse array stand upright, R0 with
+# their pins on the west edge or MY with them on the east edge, and are entered along their M4
+# tracks. The fail log is too long to stand in the die and lies turned, pins south.
+set macro_orientations {
+    {u_quad* MY} {u_quad* R0}
+    {u_fail_log.* R90}
+    {u_spare_allocator.* R0} {u_spare_allocator.* MY}
+    {u_fuse_array R0} {u_fuse_array MY}
+}
+
 # Pins
 set lane_layer M5
 set side_layer M4
@@ -53,6 +67,12 @@ set pin_pitch 0.96
 set signal_layers M2-M7
 
 # Power grid
+# M5 straps come as a VDD and a VSS strap in every pitch, the first VDD strap's centre at the
+# offset from the core's west edge.
+set m5_width 0.120
+set m5_pitch 5.4
+set m5_offset 1.35
+
 # M8 and M9 straps are at the widest that the rules allow (2.0 um) and at the least spacing
 # for that width (1.0 um), VDD and VSS alternating.
 set mesh_width 2.0
