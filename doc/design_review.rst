@@ -73,8 +73,8 @@ review's findings.
        case analysis. The fuse model flags any
        strobe in test mode.
      - ``make quad-scan-sim`` through the eight chains of the placed
-       partition; the fuse model's check in ``make top-scan-sim`` on the
-       stitched top (planned)
+       partition; the fuse model's check in ``make top-scan-sim`` through
+       the 18 chains of the routed top and its four partitions
    * - **R7** At power-up with ``wrstn`` low and ``wrck`` stopped, the WIR
        could decode EXTEST and put boundary flops on the lanes, against the
        1500 rule on WRSTN.
