@@ -198,11 +198,13 @@ review's findings.
        pin of them can be reached. The 2048x39 (166.6 um) cannot stand in a
        die 105.8 um high.
      - serious
-     - The 256x64 and the fuse array stand upright. Each pin of the turned
-       2048x39 gets a stub of M4 outside the macro and a via of the
-       design's own on it, on which the router ends.
-     - The top's sign-off routing and LVS checks (run record "base_dft,
-       spine macros on the kit's own LEFs")
+     - The 256x64 and the fuse array stand upright. The 2048x39 is reached
+       through widened run-time pins, whose patches break the kit's M4
+       rules at its 92 pins. Stubs drawn outside it passed routing and LVS
+       but broke the extraction of 35 nets. Open: it needs a memory whose
+       pins can be entered when turned, or a taller die.
+     - The top's sign-off routing and LVS checks (runs
+       ``runs/base_dft_spine_macros.rst`` and ``runs/base_dft_signoff.rst``)
    * - **S10** (review of S7) The SRAMs' y position puts their pin centres
        9 nm off the M4 tracks.
      - moderate

@@ -666,13 +666,16 @@ The fail log's M4 stripes run north-south under the M6 straps, which reach
 them by stacked vias.
 
 No via of the kit fits on a pin of the turned fail log, because its M4 pad
-leaves the 24 nm pin and meets the obstruction of the whole macro. Each pin
-therefore gets a stub of M4, as wide as the pin, from 72 nm outside the macro
-edge over the pin, and a via of the design's own whose M4 and M5 pads lie
-along the stub, centred 48 nm outside the edge. The router routes against a
-run-time copy of the LEF in which each pin holds the stub and the via's M5
-pad, and ends on that pad. The final stage draws every stub and via as wire
-of its net, so the layout holds to the kit's LEF.
+leaves the 24 nm pin and meets the obstruction of the whole macro. The router
+therefore works on a run-time copy of its LEF with every pin widened by 36 nm
+each way along the pin edge, and its patches on the 92 pins break the M4
+rules of the kit's own LEF (shorts to the obstruction, minimum area and
+spacing). Stubs of M4 drawn outside the macro, with a via of the design's own
+on each, passed the sign-off routing and LVS checks, but left 35 of the fail
+log's nets with no connection in the extracted parasitics, so that no timing
+check could run; they were taken out again. The fail log's pin access stays
+open: a memory whose pins can be entered when turned, or a die at least
+170 um high, would close it.
 
 Clock tree and skew
 -------------------

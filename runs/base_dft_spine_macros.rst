@@ -174,3 +174,20 @@ second time after the flow was rerun from the floorplan and gave the same
 final DEF. Timing, DRC, IR drop and the rest of sign-off were not run, and
 the early IR estimate in the README still rests on the old macro positions.
 The partition's views were not rebuilt.
+
+Stubs taken out again
+---------------------
+
+The whole sign-off run of the top that followed (``base_dft-signoff-3``) could
+run no timing check: its extracted parasitics held 35 nets of the fail log
+with an empty connection section, and the timer stopped on them::
+
+   error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 1185507, syntax error
+
+The stubs were drawn on top of wires that the router had already ended on the
+run-time pins, often with its own via down to M4 at the same point, and the
+extraction could not tie those nets to their pins. With no time left to draw
+them as branches of the router's own wires, the fail log went back to the
+widened run-time pins; the remap SRAM and the fuse array stay upright. The
+fail log's 92 pins are listed as open in ``signoff/pending``.
+

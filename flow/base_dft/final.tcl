@@ -30,15 +30,6 @@ set markers [marker_count $build_dir/final.drc.rpt]
 set faults [hook_wiring_faults]
 stage_log "final: $markers router markers, $faults wiring faults"
 
-# Draw the fail log's pin stubs and vias
-# They go in after the router's checks, because in the run-time view each stub lies on its own
-# pin's M4 shape and its via ties that to the pin's M5 pad, which the checks count as loops.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $fail_log_master} {
-        stage_log "final: drew [draw_pin_stubs $inst $stub_length $stub_depth] pin stubs on [$inst getName]"
-    }
-}
-
 # Save the database and the DEF that sign-off reads, then report on extracted wires in the
 # layout constraints, read twice as in the earlier stages
 stage_save final

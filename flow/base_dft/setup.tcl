@@ -7,14 +7,12 @@ source flow/common/stage.tcl
 source flow/common/platform.tcl
 
 # Read the top's macros and the partition's abstract
-# The router ends on an M5 pad 48 nm outside each pin of the turned fail log, which a run-time
-# copy of its LEF adds with a stub of 72 nm. The final stage draws the stubs and vias as wire,
-# so that the layout holds to the kit's own LEF.
+# The fail log lies turned, so it comes from a run-time copy with its pins widened along the pin
+# edge, on which the router's landing stays on the pin. Drawn stubs outside the macro passed the
+# sign-off routing and LVS checks but left 35 of its nets without connections in the extracted
+# parasitics, so that no timing check could read them.
 source flow/base_dft/macro_pins.tcl
-set stub_length 0.072
-set stub_depth 0.048
-set stub_via_pad 0.046
-stubbed_pin_lef $platform_dir/lef/fakeram7_2048x39.lef $build_dir/fakeram7_2048x39.lef $stub_length $stub_depth
+widened_pin_lef $platform_dir/lef/fakeram7_2048x39.lef $build_dir/fakeram7_2048x39.lef 0.036
 read_lef $build_dir/fakeram7_2048x39.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef views/rfuse_64x16.lef
