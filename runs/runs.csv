@@ -19,3 +19,17 @@ lane_quad-signoff-1,2026-12-20,02c7d1a,sign-off timing of route-2 (electrical fa
 lane_quad-route-3,2026-12-20,working tree,final (routed; GDS and views),-41.7,-27419,3.7,0,0,19132
 lane_quad-signoff-2,2026-12-21,working tree,sign-off timing of route-3 (partial; slack open),-4.5,-320.5,8.6,,,19132
 base_dft-final-spine,2026-12-21,working tree on 6d7c0b0,final and GDS (sign-off routing and LVS pass),-71.1,-193071,6.3,0,0,114306
+lane_quad-signoff-3,2026-12-21,ca73e8a,whole sign-off of route-3 (FAIL: coverage mutants crossings ir exceptions record; slack open),-4.5,-320.5,8.6,,0,19132
+base_dft-place-6,2026-12-21,ca73e8a,place on the partition's own views (stopped: 2 unconstrained endpoints),,,,,,114306
+base_dft-final-2,2026-12-21,223c98c,final on route-3 views,-70.6,-195882,5.6,0,0,114306
+base_dft-signoff-1,2026-12-21,223c98c,sign-off timing of final-2 (slack open),-239.1,,-28.2,,,114306
+lane_quad-route-4,2026-12-21,d81ae23,final (routed; GDS and views; SRAM edge straps),-41.8,-26816,3.7,0,0,19132
+lane_quad-signoff-4,2026-12-21,d81ae23,whole sign-off of route-4 (FAIL: mutants crossings ir; slack open),-7.1,-449.1,6.2,,0,19132
+lane_quad-route-5,2026-12-21,working tree on a55c246,global route (stopped: 50 ps lane hold margin added 6110 buffers),-251.3,-39634,-51.0,0,,19132
+base_dft-final-3,2026-12-21,6d7c0b0,final and GDS on route-4 views,-67.2,-181085,8.9,0,0,114306
+base_dft-signoff-2,2026-12-21,6d7c0b0,whole sign-off of final-3 (killed by the host's memory limit after 30 min; routing failed 1098 M4 markers),-108.1,,-32.9,,1098,114306
+lane_quad-route-6,2026-12-21,a8a8fdf,final (routed; GDS and views; core-edge straps),-39.1,-26086,3.9,0,0,19132
+base_dft-final-4,2026-12-21,321f91f,final and GDS on route-6 views (fail-log pin stubs),-65.5,-182286,7.3,0,0,114306
+base_dft-signoff-3,2026-12-21,3a2d22b,whole sign-off of final-4 (stopped: 35 fail-log nets unconnected in the parasitics; no timing check could run),,,,,0,114306
+base_dft-final-5,2026-12-21,f6265ec,final and GDS on route-6 views (fail log on widened pins),-65.7,-182807,7.1,0,0,114306
+lane_quad-signoff-5,2026-12-21,1b6b5ed,whole sign-off of route-6 (OPEN: slack on the pending list; every other check passed),-3.8,-164.1,8.7,,0,19132

@@ -4,16 +4,16 @@ lane_quad,bench_quad_lane_bits_per_cycle,384
 lane_quad,bench_remap_load_cycles,225
 lane_quad,bench_virus_end_ns,63271
 lane_quad,bench_virus_start_ns,61493
-lane_quad,cell_area_um2,7913.12
+lane_quad,cell_area_um2,7914.13
 lane_quad,core_area_um2,19131.9
 lane_quad,die_area_um2,19463.7
 lane_quad,excepted_endpoints,39570
 lane_quad,exceptions,17
-lane_quad,hold_slack_ns,0.006224
+lane_quad,hold_slack_ns,0.008679
 lane_quad,max_delays_ns,0.889
 lane_quad,period_ns,0.889
-lane_quad,power_mw,49.3699
-lane_quad,setup_slack_ns,-0.007071
+lane_quad,power_mw,49.3067
+lane_quad,setup_slack_ns,-0.003811
 lane_quad,synth_cells,48274
 lane_quad,timed_endpoints,84456
-lane_quad,wire_length_um,603740
+lane_quad,wire_length_um,601668
