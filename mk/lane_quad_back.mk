@@ -32,7 +32,7 @@ $(QUAD)/final.def: $(QUAD)/route.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_
 	@FLOW_BUILD=$(QUAD) FLOW_SDC=$(QUAD_SDC_DIR)/layout.sdc \
 		$(call layout,flow/lane_quad/finish.tcl,$(QUAD)/final.log)
 	@grep "^flow: \(setup\|hold\|ss_\|ff_\|core_clk_\|wrck_\|cells\|logic_cells\|slvt\|check\)" $(QUAD)/final.log
-$(QUAD_VIEW_DIR)/lane_quad.spef $(QUAD_VIEW_DIR)/lane_quad.lef $(QUAD_VIEW_DIR)/lane_quad.v: $(QUAD)/final.def
+$(QUAD_VIEW_DIR)/lane_quad.spef $(QUAD_VIEW_DIR)/lane_quad.lef $(QUAD_VIEW_DIR)/lane_quad.v: $(QUAD)/final.def ;
 
 # lane_quad: GDS of the final DEF with the cells' layouts. The SRAMs have no layout in the kit and
 # keep their LEF view.
