@@ -159,10 +159,18 @@ reason = "Both resets reach the partitions as they come from the pins, and each 
 # Chain links outside shift mode
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_quad*.scan_out", "u_spare_allocator.memory_wdata"]
+from = ["scan_in", "u_quad*.scan_out"]
 to = ["u_quad*.scan_in", "scan_out"]
 modes = ["mission", "lanetest", "wrapper"]
 reason = "The scan chains run from scan_in through an inner and an outer partition, or through the spine, to scan_out, stitched after placement. Outside shift mode scan_en is 0, so a chain link reaches only scan-in pins whose data no flop takes, and nothing samples scan_out. Shift mode times the chains on wrck, which then clocks every register."
+
+# Ends of the spine's chains outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["mission", "lanetest", "wrapper"]
+reason = "scan_out is driven only by the last flop of a chain, which the flow picks by placement, and outside shift mode nothing samples it. Shift mode times the chains on wrck, which then clocks every register."
 
 # Repair pins in wrapper access
 [[crossing]]
