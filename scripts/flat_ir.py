@@ -56,7 +56,10 @@ def supply_volts(level_dir):
     except (OSError, ValueError) as error:
         raise CannotRun(f"cannot read {path}: {error}") from None
     check = report.get("checks", {}).get("ir", {})
-    figures = {**report.get("figures", {}), **check.get("figures", {})}
+    # A check's own figures come as {"value": ...}, the report's as plain numbers
+    figures = dict(report.get("figures", {}))
+    for name, figure in check.get("figures", {}).items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
     if not {"ir_drop_mv", "ir_drop_pct"} <= figures.keys() or not figures["ir_drop_pct"]:
         raise CannotRun(f"{path} gives no ir_drop_mv and ir_drop_pct; the ir check has not run on this level")
     return 0.1 * figures["ir_drop_mv"] / figures["ir_drop_pct"], check.get("status", "unknown")
