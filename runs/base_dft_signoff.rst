@@ -86,9 +86,26 @@ Whole run
    * - crossings
      - fail: one chain end into ``scan_out`` named by register in the
        configuration had moved
-   * - everything else so far
-     - pass: design, equiv, rtl, placement, structure, size, corners,
-       coverage (9 of 9), bench, grid, power, gatesim, macros
+   * - clocks
+     - fail: clock slew 66 ps at TT against 60 ps at one pin,
+       ``u_bist_controller.west_bist_start`` (CLK)
+   * - levels
+     - open: the partition's own run is OPEN on its lanes
+   * - everything else
+     - pass: lock, size, structure, design, equiv, rtl, placement, lvs,
+       parasitics, corners, coverage (9 of 9), bench, grid, power, gatesim,
+       macros, electrical, sdc, constrained, exceptions, drc (242 of 1,210
+       windows, drawn by the command), mutants, goals
+
+The verdict line::
+
+   SIGNOFF FAIL base_dft (not signed off): 23 passed; failed: crossings, routing, ir, clocks; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The command reads the pending list when it starts, and the rows for ir,
+routing and clocks were written while it ran, so it counted them as failed.
+They now stand in ``signoff/pending``. The crossing entry was fixed after the
+run and ``signoff run signoff/base_dft.toml --only crossings`` passes on the
+same layout: 21 of 22 items passed, and the one left was the pending row, which it asked to remove.
 
 The worst lane at SS, port to port::
 

@@ -1,4 +1,22 @@
 name,figure,value
+base_dft,bench_lane_bits_per_cycle,1536
+base_dft,bench_quad_lane_bits_per_cycle,384
+base_dft,bench_remap_load_cycles,225
+base_dft,bench_virus_end_ns,63271
+base_dft,bench_virus_start_ns,61493
+base_dft,cell_area_um2,2112.35
+base_dft,core_area_um2,114306
+base_dft,die_area_um2,115599
+base_dft,excepted_endpoints,89161
+base_dft,exceptions,26
+base_dft,hold_slack_ns,-0.019974
+base_dft,max_delays_ns,21.978
+base_dft,period_ns,0.889
+base_dft,power_mw,220.173
+base_dft,setup_slack_ns,-0.133548
+base_dft,synth_cells,6280
+base_dft,timed_endpoints,41300
+base_dft,wire_length_um,138636
 lane_quad,bench_lane_bits_per_cycle,1536
 lane_quad,bench_quad_lane_bits_per_cycle,384
 lane_quad,bench_remap_load_cycles,225
