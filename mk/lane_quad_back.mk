@@ -6,7 +6,7 @@ QUAD_CORNERS := ss tt ff
 QUAD_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
-.PHONY: quad-cts quad-route quad-final quad-gds quad-views quad-image quad-handoff
+.PHONY: quad-cts quad-route quad-eco quad-final quad-gds quad-views quad-image quad-handoff
 
 # lane_quad: clock trees, the SRAMs on the register tree, repair at SS and FF
 quad-cts: $(QUAD)/cts.odb
@@ -24,6 +24,15 @@ $(QUAD)/route.odb: $(QUAD)/cts.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_ho
 	@FLOW_BUILD=$(QUAD) FLOW_SDC=$(QUAD_SDC_DIR)/layout.sdc \
 		$(call layout,flow/lane_quad/route.tcl,$(QUAD)/route.log)
 	@grep "^flow: \(global routes\|route:\|setup\|hold\|ss_\|ff_\|clock_groups\|check\)" $(QUAD)/route.log
+
+# lane_quad: lane joins and cleared tracks beside the slow lanes, on the routed database
+quad-eco: $(QUAD)/eco.odb
+$(QUAD)/eco.odb: $(QUAD)/route.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_hooks.tcl flow/lane_quad/lanes.tcl \
+		flow/lane_quad/eco.tcl
+	@echo "lane ECO of lane_quad"
+	@FLOW_BUILD=$(QUAD) FLOW_SDC=$(QUAD_SDC_DIR)/layout.sdc \
+		$(call layout,flow/lane_quad/eco.tcl,$(QUAD)/eco.log)
+	@grep "^flow: \(lane\|[0-9]\+ \|eco:\|routing\|setup\|hold\|ss_\|ff_\|check\)" $(QUAD)/eco.log
 
 # lane_quad: fill, the final database and DEF that sign-off reads, netlist, abstract and SPEF
 quad-final: $(QUAD)/final.def

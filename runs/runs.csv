@@ -34,3 +34,5 @@ base_dft-signoff-3,2026-12-21,3a2d22b,whole sign-off of final-4 (stopped: 35 fai
 base_dft-final-5,2026-12-21,f6265ec,final and GDS on route-6 views (fail log on widened pins),-65.7,-182807,7.1,0,0,114306
 lane_quad-signoff-5,2026-12-21,1b6b5ed,whole sign-off of route-6 (OPEN: slack on the pending list; every other check passed),-3.8,-164.1,8.7,,0,19132
 base_dft-signoff-4,2026-12-21,f6265ec,whole sign-off of final-5 (FAIL: crossings routing ir clocks; slack and levels open),-133.6,-12410,-20.0,,0,114306
+lane_quad-eco-1,2026-12-21,working tree,eco and final on a copy of route-3 (join pins and cleared M5 tracks; GDS not written),-40.4,-26754,5.0,,0,19132
+lane_quad-signoff-eco-1,2026-12-21,working tree,sign-off timing of eco-1 (slack open; electrical and clocks pass),-2.9,-129.2,8.5,,,19132

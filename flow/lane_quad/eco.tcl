@@ -1,0 +1,349 @@
+# lane_quad lane ECO
+
+source flow/lane_quad/setup.tcl
+source flow/common/reports.tcl
+source flow/common/corners.tcl
+source flow/common/figures.tcl
+source flow/common/checks.tcl
+source tools/layout_hooks.tcl
+source flow/lane_quad/lanes.tcl
+set ::clock_tree_built 1
+# Open the stage under a named mode, so that the repair modes can stand beside it
+set_mode layout
+stage_open route $::env(FLOW_SDC)
+flow_scenes
+flow_modes $repair_modes
+source $platform_dir/setRC.tcl
+set rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules_file
+
+# Worst slack at SS in the layout mode, in ps, of the paths through any of the pins to each lane
+# output, by port name
+proc lane_slacks {pins outputs} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes ss -through $pins -to $outputs \
+            -group_path_count [llength $outputs] -endpoint_path_count 1] {
+        dict set slacks [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+    }
+    return $slacks
+}
+
+# Collect the lane gates that join a lane with its neighbour
+set groups [lane_groups]
+set gates {}
+foreach group $groups {
+    lassign $group pin north cells
+    set roles [dict create]
+    foreach inst $cells { dict set roles [lindex [split [$inst getName] .] end] $inst }
+    if {![dict exists $roles u_neighbour]} continue
+    lappend gates [list [$pin getName] [dict get $roles u_port] [dict get $roles u_join] \
+        [dict get $roles u_own] [dict get $roles u_neighbour]]
+}
+set outputs [get_ports [lmap gate $gates { lindex $gate 0 }]]
+set own_slacks [lane_slacks [get_pins -hierarchical *.u_own/A] $outputs]
+set neighbour_slacks [lane_slacks [get_pins -hierarchical *.u_neighbour/A] $outputs]
+
+# Take the reconvergence credit that sign-off gives the lanes
+# Both budgets of a lane count from one register's clock pin. Sign-off takes its latency once,
+# while this timer takes it late at the input and early at the output, so the lanes read here
+# worse than at sign-off by that pin's late less its early latency.
+set path [lindex [find_timing_paths -path_delay max -scenes ss -through [get_pins -hierarchical *.u_own/A] \
+    -to $outputs] 0]
+set reference [[$path target_clk_path] pin]
+with_output_to_variable text { report_arrival -scene ss -digits 3 $reference }
+regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+set credit [expr {$late - $early}]
+stage_log [format "lane credit %.1f ps at %s" $credit [get_full_name $reference]]
+
+# Choose the join pin of each lane
+# The NOR3's pin A is the fastest and B the next. A join moves the neighbour's term to A where
+# the neighbour's path is the later by more than the 1.6 ps that the swap costs the own path.
+set join_pin_cost 1.6
+set swaps {}
+set lane_slack [dict create]
+foreach gate $gates {
+    lassign $gate name port join own neighbour
+    set own_slack [dict get $own_slacks $name]
+    set neighbour_slack [dict get $neighbour_slacks $name]
+    if {$own_slack - $neighbour_slack > $join_pin_cost} {
+        lappend swaps $join
+        set own_slack [expr {$own_slack - $join_pin_cost}]
+        set neighbour_slack [expr {$neighbour_slack + $join_pin_cost}]
+    }
+    dict set lane_slack $name [list [expr {$own_slack + $credit}] [expr {$neighbour_slack + $credit}]]
+}
+stage_log "[llength $swaps] of [llength $gates] lane joins take the neighbour on pin A"
+
+# Choose the lane wires to clear
+# The crossings and output stretches run beside other wires on M5 for most of their length, and
+# coupling is over half their load. A lane that the layout tool reads under the margin keeps the
+# next M5 track on each side of its output stretch, and of the crossing of each path under it,
+# free of other nets. This timer reads the lanes about 0.5 ps better than sign-off, and a net
+# that is moved may land beside a lane that was not cleared, which the margin holds.
+set clear_margin 2.0
+set cleared {}
+foreach gate $gates {
+    lassign $gate name port join own neighbour
+    lassign [dict get $lane_slack $name] own_slack neighbour_slack
+    if {min($own_slack, $neighbour_slack) >= $clear_margin} continue
+    lappend cleared [[$port findITerm Y] getNet]
+    if {$own_slack < $clear_margin} { lappend cleared [[$own findITerm A] getNet] }
+    if {$neighbour_slack < $clear_margin} { lappend cleared [[$neighbour findITerm A] getNet] }
+}
+set cleared [lsort -unique $cleared]
+stage_log "[llength $cleared] lane nets to clear on M5"
+
+# Boxes {layer xMin yMin xMax yMax} of a net's routed metal. A via is given on each of its two
+# metal layers by its whole box.
+set wire_shapes [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
+proc wire_boxes {net} {
+    global wire_shapes wire_shape
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} { return $boxes }
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $wire_shape]} {
+        set box [list [$wire_shape xMin] [$wire_shape yMin] [$wire_shape xMax] [$wire_shape yMax]]
+        if {[$wire_shape isVia]} {
+            set via [$wire_shape getTechVia]
+            if {$via eq "NULL"} { set via [[$wire_shape getVia] getTechVia] }
+            foreach layer [list [$via getBottomLayer] [$via getTopLayer]] { lappend boxes [list [$layer getName] {*}$box] }
+        } else {
+            lappend boxes [list [[$wire_shape getTechLayer] getName] {*}$box]
+        }
+    }
+    return $boxes
+}
+
+# True where two boxes {xMin yMin xMax yMax} overlap, or come nearer than gap
+proc boxes_meet {a b gap} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap}
+}
+
+# Boxes of a column index {column {boxes}} that a box could meet, by 1 um columns
+proc column_boxes {columns box} {
+    global dbu
+    lassign $box x0 y0 x1 y1
+    set found {}
+    for {set column [expr {$x0 / $dbu - 1}]} {$column <= $x1 / $dbu + 1} {incr column} {
+        if {[dict exists $columns $column]} { lappend found {*}[dict get $columns $column] }
+    }
+    return $found
+}
+
+# Index boxes {xMin yMin xMax yMax} by their 1 um column
+proc column_index {boxes} {
+    global dbu
+    set columns [dict create]
+    foreach box $boxes { dict lappend columns [expr {[lindex $box 0] / $dbu}] $box }
+    return $columns
+}
+
+# Rows {yMin yMax} that the lane gates of each edge take, where their own pins need the tracks
+set db_block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_rows [dict create]
+foreach group $groups {
+    lassign $group pin north cells
+    # An input's group holds its port cell and tap alone
+    if {[llength $cells] < 3} continue
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {![dict exists $gate_rows $north]} { dict set gate_rows $north [list [$box yMin] [$box yMax]] }
+        lassign [dict get $gate_rows $north] low high
+        dict set gate_rows $north [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    }
+}
+stage_log "lane gate rows [dict values $gate_rows]"
+
+# Span {xMin xMax} between the outer edges of the SRAM columns. Beyond it the lane gate rows
+# also hold the side pins' buffers and the SRAM nets, and give the nets that cross them no room
+# to be routed anew, so the lanes there keep their neighbours.
+set die [$db_block getDieArea]
+set inner_left [$die xMax]
+set inner_right [$die xMin]
+foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inner_left [expr {min($inner_left, [[$inst getBBox] xMin])}]
+    set inner_right [expr {max($inner_right, [[$inst getBBox] xMax])}]
+}
+
+# Reserve the track beside each vertical M5 run of the cleared nets within that span, short of
+# its ends by a micron, where the router turns into the pins, and of the lane gate rows by 3 um,
+# where the moved nets that cross those rows turn back to their tracks
+set m5 [[ord::get_db_tech] findLayer M5]
+set pitch [$m5 getPitch]
+set width [$m5 getWidth]
+set end_gap $dbu
+set gate_gap [expr {3 * $dbu}]
+set reserved {}
+foreach net $cleared {
+    foreach box [wire_boxes $net] {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ne "M5" || $x0 < $inner_left || $x1 > $inner_right} continue
+        # Cut the run at the gate rows
+        set pieces [list [list [expr {$y0 + $end_gap}] [expr {$y1 - $end_gap}]]]
+        foreach rows [dict values $gate_rows] {
+            lassign $rows low high
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece bottom top
+                if {$bottom < $low - $gate_gap} { lappend cut [list $bottom [expr {min($top, $low - $gate_gap)}]] }
+                if {$top > $high + $gate_gap} { lappend cut [list [expr {max($bottom, $high + $gate_gap)}] $top] }
+            }
+            set pieces $cut
+        }
+        foreach piece $pieces {
+            lassign $piece bottom top
+            if {$top - $bottom < $dbu} continue
+            foreach side {-1 1} {
+                set centre [expr {($x0 + $x1) / 2 + $side * $pitch}]
+                lappend reserved [list [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] $top]
+            }
+        }
+    }
+}
+
+# Keep the lane wires and the clock wires where they are
+set lane_nets [lane_long_nets $groups]
+set kept_nets $lane_nets
+foreach net [$db_block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend kept_nets $net }
+}
+
+# Give up the reserved runs that a kept net holds
+set kept_boxes {}
+foreach net $kept_nets {
+    foreach box [wire_boxes $net] {
+        if {[lindex $box 0] eq "M5"} { lappend kept_boxes [lrange $box 1 end] }
+    }
+}
+set kept [column_index $kept_boxes]
+set free {}
+foreach box $reserved {
+    set taken 0
+    foreach other [column_boxes $kept $box] {
+        if {[boxes_meet $box $other $width]} { set taken 1; break }
+    }
+    if {!$taken} { lappend free $box }
+}
+set reserved $free
+
+# Find the other nets with metal on the reserved tracks
+set columns [column_index $reserved]
+set moved {}
+foreach net [$db_block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set bounds [$wire getBBox]
+    if {![llength [column_boxes $columns [list [$bounds xMin] 0 [$bounds xMax] 0]]]} continue
+    set hit 0
+    foreach box [wire_boxes $net] {
+        if {[lindex $box 0] ne "M5"} continue
+        foreach spot [column_boxes $columns [lrange $box 1 end]] {
+            if {[boxes_meet [lrange $box 1 end] $spot [expr {$width - 1}]]} { set hit 1; break }
+        }
+        if {$hit} break
+    }
+    if {$hit} { lappend moved $net }
+}
+stage_log "[llength $reserved] M5 runs reserved beside the cleared lane nets, [llength $moved] nets to route off them"
+
+# Edit the joins, block the reserved tracks and take up the moved wires between the ends of an
+# incremental route
+global_route -start_incremental
+set touched $moved
+set join_nets {}
+foreach join $swaps {
+    set pin_a [$join findITerm A]
+    set pin_b [$join findITerm B]
+    set net_a [$pin_a getNet]
+    set net_b [$pin_b getNet]
+    # Free the kept lane cell and nets for the swap, and keep them again after it
+    foreach object [list $join $net_a $net_b] { $object setDoNotTouch 0 }
+    $pin_a disconnect
+    $pin_b disconnect
+    $pin_a connect $net_b
+    $pin_b connect $net_a
+    foreach object [list $join $net_a $net_b] { $object setDoNotTouch 1 }
+    lappend touched $net_a $net_b
+    lappend join_nets [$net_a getName] [$net_b getName]
+}
+set blockages {}
+foreach box $reserved {
+    set blockage [odb::dbObstruction_create $db_block $m5 {*}$box]
+    $blockage setExceptPGNetsObstruction
+    lappend blockages $blockage
+}
+foreach net [lsort -unique $touched] {
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+
+# Route the touched nets in detail, the joins first, then open the reserved tracks again
+set route_options [concat -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1 \
+    [hook_route_first $join_nets]]
+detailed_route {*}$route_options
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+# Mend what markers are left, where the open tracks give room, and route once more if any stay
+hook_route_check $build_dir/eco.drc.rpt
+if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+    hook_route_mend
+    hook_route_check $build_dir/eco.drc.rpt
+}
+if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+    detailed_route {*}$route_options
+    hook_route_check $build_dir/eco.drc.rpt
+}
+
+# Nets of a router report, but for the supplies, the clocks and the long lane nets
+proc marker_nets {report lane_nets} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net in $lane_nets} continue
+        lappend nets $net
+    }
+    lsort -unique $nets
+}
+
+# Route the nets of the markers left anew, the lane gates' own nets among them, in three rounds
+# at most. Near the die's east and west edges the lane gate rows leave the nets that cross them
+# little room, and the last round also takes the lane wires that end there.
+foreach round {1 2 3} {
+    if {[drc_markers $build_dir/eco.drc.rpt] == 0} break
+    set rerouted [marker_nets $build_dir/eco.drc.rpt [expr {$round < 3 ? $lane_nets : {}}]]
+    stage_log "routing [llength $rerouted] nets of the markers left anew"
+    global_route -start_incremental
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_options
+    hook_route_check $build_dir/eco.drc.rpt
+}
+set markers [drc_markers $build_dir/eco.drc.rpt]
+set faults [hook_wiring_faults]
+set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
+stage_log "eco: $markers router markers, $faults wiring faults, $antennas antenna violations"
+
+# Save before extraction, which drops the router's patches, then report on extracted wires
+stage_save eco
+extract_parasitics -for_timing -ext_model_file $rules_file
+report_stage eco
+stage_add_figures eco [concat [scene_figures] [clock_figures] [cell_figures] \
+    [list router_markers $markers wiring_faults $faults antenna_violations $antennas]]
+
+# Fail the stage on any marker, wiring fault or antenna violation left
+check_result router_markers [expr {$markers == 0}] "$markers markers left"
+check_result wiring [expr {$faults == 0}] "$faults opens, dead ends or rings"
+check_result antennas [expr {$antennas == 0}] "$antennas antenna violations"
+check_finish eco
