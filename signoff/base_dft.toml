@@ -4,10 +4,15 @@ include = ["signoff/base_dft.limits.toml", "signoff/base_dft_sources.toml"]
 design = "design.json"
 patience = 3
 
+# The build folders, which a trial run can name with -D top=FOLDER -D quad=FOLDER
+[vars]
+top = "build/base_dft"
+quad = "build/lane_quad"
+
 [files]
-synth = "build/base_dft/synth.v"
-def = "build/base_dft/final.def"
-gds = "build/base_dft/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # Modes, each with its own case analysis
 [[mode]]
@@ -29,9 +34,9 @@ sdc = ["constraints/base_dft/shift.sdc"]
 # Partitions, hardened and placed four times
 [[macro]]
 name = "lane_quad"
-lef = "build/lane_quad/views/lane_quad.lef"
-gds = "build/lane_quad/final.gds"
-lib = { slow = "build/lane_quad/views/lane_quad_ss.lib", typical = "build/lane_quad/views/lane_quad_tt.lib", fast = "build/lane_quad/views/lane_quad_ff.lib" }
+lef = "$quad/views/lane_quad.lef"
+gds = "$quad/final.gds"
+lib = { slow = "$quad/views/lane_quad_ss.lib", typical = "$quad/views/lane_quad_tt.lib", fast = "$quad/views/lane_quad_ff.lib" }
 
 # SRAMs, with the project's own models
 [[macro]]

@@ -3,10 +3,14 @@
 include = "signoff/lane_quad.limits.toml"
 design = "designs/lane_quad.json"
 
+# The build folder, which a trial run can name with -D quad=FOLDER
+[vars]
+quad = "build/lane_quad"
+
 [files]
-synth = "build/lane_quad/synth.v"
-def = "build/lane_quad/final.def"
-gds = "build/lane_quad/final.gds"
+synth = "$quad/synth.v"
+def = "$quad/final.def"
+gds = "$quad/final.gds"
 
 # Modes, each with its own case analysis
 [[mode]]
