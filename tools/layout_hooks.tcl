@@ -36,8 +36,8 @@ proc hook_route_mend {} {
 }
 
 # Repair setup, hold and limits on extracted wires, routing each round again, the first nets first
-proc hook_routed_repair {hold_margin rules_file {first_nets {}}} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_file] \
+proc hook_routed_repair {hold_margin rules_file {first_nets {}} {setup_margin 0}} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_file] \
         -route_args [hook_route_first $first_nets]
 }
 
