@@ -4,6 +4,7 @@ set block base_dft
 set_thread_count 4
 
 source flow/common/stage.tcl
+source flow/common/reference.tcl
 source flow/common/platform.tcl
 
 # Read the top's macros and the partition's abstract

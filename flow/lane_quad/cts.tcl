@@ -37,9 +37,12 @@ report_clock_skew -digits 1 > $build_dir/cts.skew.rpt
 report_clock_latency -digits 1 >> $build_dir/cts.skew.rpt
 
 # Repair setup, then hold in every scene
-# The hold margin covers the 4 to 6 ps that a block loses when it is timed flat in the top.
+# The hold margin covers the 4 to 6 ps that a block loses when it is timed flat in the top. The
+# setup margin keeps 3 ps in hand for the few picoseconds by which the layout's timer and sign-off
+# differ on extracted wires.
 set hold_margin 6
-repair_timing -setup
+set setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -43,21 +43,10 @@ set outputs [get_ports [lmap gate $gates { lindex $gate 0 }]]
 set own_slacks [lane_slacks [get_pins -hierarchical *.u_own/A] $outputs]
 set neighbour_slacks [lane_slacks [get_pins -hierarchical *.u_neighbour/A] $outputs]
 
-# Take the reconvergence credit that sign-off gives the lanes
-# Both budgets of a lane count from one register's clock pin. Sign-off takes its latency once,
-# while this timer takes it late at the input and early at the output, so the lanes read here
-# worse than at sign-off by that pin's late less its early latency.
-set path [lindex [find_timing_paths -path_delay max -scenes ss -through [get_pins -hierarchical *.u_own/A] \
-    -to $outputs] 0]
-set reference [[$path target_clk_path] pin]
-with_output_to_variable text { report_arrival -scene ss -digits 3 $reference }
-regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-set credit [expr {$late - $early}]
-stage_log [format "lane credit %.1f ps at %s" $credit [get_full_name $reference]]
-
 # Choose the join pin of each lane
-# The NOR3's pin A is the fastest and B the next. A join moves the neighbour's term to A where
-# the neighbour's path is the later by more than the 1.6 ps that the swap costs the own path.
+# The NOR3's pin A is the fastest and B the next. The netlist puts the neighbour's term on A,
+# since its path is the later on most lanes. A join swaps its two terms where the path on B is
+# the later by more than the 1.6 ps that the swap costs the path on A.
 set join_pin_cost 1.6
 set swaps {}
 set lane_slack [dict create]
@@ -65,22 +54,30 @@ foreach gate $gates {
     lassign $gate name port join own neighbour
     set own_slack [dict get $own_slacks $name]
     set neighbour_slack [dict get $neighbour_slacks $name]
-    if {$own_slack - $neighbour_slack > $join_pin_cost} {
+    set neighbour_on_a [expr {[[$join findITerm A] getNet] eq [[$neighbour findITerm Y] getNet]}]
+    set on_a [expr {$neighbour_on_a ? $neighbour_slack : $own_slack}]
+    set on_b [expr {$neighbour_on_a ? $own_slack : $neighbour_slack}]
+    if {$on_a - $on_b > $join_pin_cost} {
         lappend swaps $join
-        set own_slack [expr {$own_slack - $join_pin_cost}]
-        set neighbour_slack [expr {$neighbour_slack + $join_pin_cost}]
+        lassign [list [expr {$on_b + $join_pin_cost}] [expr {$on_a - $join_pin_cost}]] on_a on_b
     }
-    dict set lane_slack $name [list [expr {$own_slack + $credit}] [expr {$neighbour_slack + $credit}]]
+    if {$neighbour_on_a} {
+        lassign [list $on_a $on_b] neighbour_slack own_slack
+    } else {
+        lassign [list $on_a $on_b] own_slack neighbour_slack
+    }
+    dict set lane_slack $name [list $own_slack $neighbour_slack]
 }
-stage_log "[llength $swaps] of [llength $gates] lane joins take the neighbour on pin A"
+stage_log "[llength $swaps] of [llength $gates] lane joins swap their terms"
 
 # Choose the lane wires to clear
 # The crossings and output stretches run beside other wires on M5 for most of their length, and
 # coupling is over half their load. A lane that the layout tool reads under the margin keeps the
-# next M5 track on each side of its output stretch, and of the crossing of each path under it,
-# free of other nets. This timer reads the lanes about 0.5 ps better than sign-off, and a net
-# that is moved may land beside a lane that was not cleared, which the margin holds.
-set clear_margin 2.0
+# next two M5 tracks on each side of its output stretch, and of the crossing of each path under
+# it, free of other nets. A spacing rule on every lane net in the route stage left ten times the
+# router's markers, so the tracks are cleared here for the lanes that need it. A net that is
+# moved may land beside a lane that was not cleared, which the margin holds.
+set clear_margin 3.0
 set cleared {}
 foreach gate $gates {
     lassign $gate name port join own neighbour
@@ -171,7 +168,7 @@ foreach inst [$db_block getInsts] {
     set inner_right [expr {max($inner_right, [[$inst getBBox] xMax])}]
 }
 
-# Reserve the track beside each vertical M5 run of the cleared nets within that span, short of
+# Reserve the two tracks beside each vertical M5 run of the cleared nets within that span, short of
 # its ends by a micron, where the router turns into the pins, and of the lane gate rows by 3 um,
 # where the moved nets that cross those rows turn back to their tracks
 set m5 [[ord::get_db_tech] findLayer M5]
@@ -199,7 +196,7 @@ foreach net $cleared {
         foreach piece $pieces {
             lassign $piece bottom top
             if {$top - $bottom < $dbu} continue
-            foreach side {-1 1} {
+            foreach side {-2 -1 1 2} {
                 set centre [expr {($x0 + $x1) / 2 + $side * $pitch}]
                 lappend reserved [list [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] $top]
             }
@@ -253,54 +250,6 @@ foreach net [$db_block getNets] {
 }
 stage_log "[llength $reserved] M5 runs reserved beside the cleared lane nets, [llength $moved] nets to route off them"
 
-# Edit the joins, block the reserved tracks and take up the moved wires between the ends of an
-# incremental route
-global_route -start_incremental
-set touched $moved
-set join_nets {}
-foreach join $swaps {
-    set pin_a [$join findITerm A]
-    set pin_b [$join findITerm B]
-    set net_a [$pin_a getNet]
-    set net_b [$pin_b getNet]
-    # Free the kept lane cell and nets for the swap, and keep them again after it
-    foreach object [list $join $net_a $net_b] { $object setDoNotTouch 0 }
-    $pin_a disconnect
-    $pin_b disconnect
-    $pin_a connect $net_b
-    $pin_b connect $net_a
-    foreach object [list $join $net_a $net_b] { $object setDoNotTouch 1 }
-    lappend touched $net_a $net_b
-    lappend join_nets [$net_a getName] [$net_b getName]
-}
-set blockages {}
-foreach box $reserved {
-    set blockage [odb::dbObstruction_create $db_block $m5 {*}$box]
-    $blockage setExceptPGNetsObstruction
-    lappend blockages $blockage
-}
-foreach net [lsort -unique $touched] {
-    odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-
-# Route the touched nets in detail, the joins first, then open the reserved tracks again
-set route_options [concat -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1 \
-    [hook_route_first $join_nets]]
-detailed_route {*}$route_options
-foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
-
-# Mend what markers are left, where the open tracks give room, and route once more if any stay
-hook_route_check $build_dir/eco.drc.rpt
-if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
-    hook_route_mend
-    hook_route_check $build_dir/eco.drc.rpt
-}
-if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
-    detailed_route {*}$route_options
-    hook_route_check $build_dir/eco.drc.rpt
-}
-
 # Nets of a router report, but for the supplies, the clocks and the long lane nets
 proc marker_nets {report lane_nets} {
     set channel [open $report]
@@ -315,19 +264,73 @@ proc marker_nets {report lane_nets} {
     lsort -unique $nets
 }
 
-# Route the nets of the markers left anew, the lane gates' own nets among them, in three rounds
-# at most. Near the die's east and west edges the lane gate rows leave the nets that cross them
-# little room, and the last round also takes the lane wires that end there.
-foreach round {1 2 3} {
-    if {[drc_markers $build_dir/eco.drc.rpt] == 0} break
-    set rerouted [marker_nets $build_dir/eco.drc.rpt [expr {$round < 3 ? $lane_nets : {}}]]
-    stage_log "routing [llength $rerouted] nets of the markers left anew"
+# Route again only where a join or a track changes
+if {[llength $swaps] || [llength $moved]} {
+    # Edit the joins, block the reserved tracks and take up the moved wires between the ends of an
+    # incremental route
     global_route -start_incremental
-    foreach net $rerouted {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set touched $moved
+    set join_nets {}
+    foreach join $swaps {
+        set pin_a [$join findITerm A]
+        set pin_b [$join findITerm B]
+        set net_a [$pin_a getNet]
+        set net_b [$pin_b getNet]
+        # Free the kept lane cell and nets for the swap, and keep them again after it
+        foreach object [list $join $net_a $net_b] { $object setDoNotTouch 0 }
+        $pin_a disconnect
+        $pin_b disconnect
+        $pin_a connect $net_b
+        $pin_b connect $net_a
+        foreach object [list $join $net_a $net_b] { $object setDoNotTouch 1 }
+        lappend touched $net_a $net_b
+        lappend join_nets [$net_a getName] [$net_b getName]
+    }
+    set blockages {}
+    foreach box $reserved {
+        set blockage [odb::dbObstruction_create $db_block $m5 {*}$box]
+        $blockage setExceptPGNetsObstruction
+        lappend blockages $blockage
+    }
+    foreach net [lsort -unique $touched] {
+        odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
+
+    # Route the touched nets in detail, the joins first, then open the reserved tracks again
+    set route_options [concat -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1 \
+        [hook_route_first $join_nets]]
     detailed_route {*}$route_options
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+    # Mend what markers are left, where the open tracks give room, and route once more if any stay
+    hook_route_check $build_dir/eco.drc.rpt
+    if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+        hook_route_mend
+        hook_route_check $build_dir/eco.drc.rpt
+    }
+    if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+        detailed_route {*}$route_options
+        hook_route_check $build_dir/eco.drc.rpt
+    }
+
+    # Route the nets of the markers left anew, the lane gates' own nets among them, in three rounds
+    # at most. Near the die's east and west edges the lane gate rows leave the nets that cross them
+    # little room, and the last round also takes the lane wires that end there.
+    foreach round {1 2 3} {
+        if {[drc_markers $build_dir/eco.drc.rpt] == 0} break
+        set rerouted [marker_nets $build_dir/eco.drc.rpt [expr {$round < 3 ? $lane_nets : {}}]]
+        stage_log "routing [llength $rerouted] nets of the markers left anew"
+        global_route -start_incremental
+        foreach net $rerouted {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_options
+        hook_route_check $build_dir/eco.drc.rpt
+    }
+} else {
+    stage_log "eco: no join to swap and no track to clear"
     hook_route_check $build_dir/eco.drc.rpt
 }
 set markers [drc_markers $build_dir/eco.drc.rpt]

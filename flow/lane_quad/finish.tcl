@@ -9,7 +9,7 @@ source tools/layout_hooks.tcl
 set ::clock_tree_built 1
 # Open the stage under a named mode, so that the repair modes can stand beside it
 set_mode layout
-stage_open route $::env(FLOW_SDC)
+stage_open eco $::env(FLOW_SDC)
 flow_scenes
 flow_modes $repair_modes
 source $platform_dir/setRC.tcl

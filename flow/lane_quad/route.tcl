@@ -22,9 +22,10 @@ global_route -congestion_report_file $build_dir/route.congestion.rpt -verbose
 
 # Repair setup and hold on the global routes at both scenes
 set hold_margin 6
+set setup_margin 3
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -69,7 +70,7 @@ set markers [drc_markers $build_dir/route.drc.rpt]
 # Repair setup, hold and limits on extracted wires, routing each round again. A route that does
 # not close is saved for its markers and stops here.
 if {$markers == 0} {
-    hook_routed_repair $hold_margin $rules_file $lane_nets
+    hook_routed_repair $hold_margin $rules_file $lane_nets $setup_margin
     hook_route_check $build_dir/route.drc.rpt
     set markers [drc_markers $build_dir/route.drc.rpt]
 }

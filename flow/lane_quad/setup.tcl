@@ -4,6 +4,7 @@ set block lane_quad
 set_thread_count 4
 
 source flow/common/stage.tcl
+source flow/common/reference.tcl
 source flow/common/platform.tcl
 
 # Floorplan

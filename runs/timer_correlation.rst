@@ -1,0 +1,97 @@
+Layout timer against sign-off on the port budgets
+=================================================
+
+The port budgets of both levels count from the clock arrival at one reference register
+(``at_mean_arrival`` in the constraints). On the lanes of ``lane_quad-route-6`` the layout tool read
+-39.1 ps where the sign-off run ``lane_quad-signoff-5`` read -3.8 ps, and the flat timing check read
+the top's lanes at -55 to -62 ps where ``base_dft-signoff-4`` read -10 ps. Every stage's repair and
+report worked on the wrong figure.
+
+Cause
+-----
+
+Sign-off takes the reference pin's late arrival at both ends of a setup check: at the input's
+launch and at the output's capture. The layout tool takes the late arrival at the launch and the
+early arrival at the capture, so a path from an input to an output pays the spread between the
+two, which is the 5% derates on the whole clock path to that pin. On route-6 at SS the spread at
+the mission reference (``u_channel_0.u_compare.capture_q[0]``) is 34.1 ps::
+
+   report_arrival, layout tool, route-6 with sign-off's SS parasitics
+   (core_clk ^) r 227.9095:261.9681
+
+   sign-off (lane_quad-signoff-5), tsv_rx[367] to phy_tx[366]
+   0.2738 ^ u_channel_2.u_bitmap.old_q[125]$_DFFE_PP_/CLK   (launch reference)
+   1.1628 ^ u_channel_2.u_bitmap.old_q[125]$_DFFE_PP_/CLK   (capture reference, 0.889 + 0.2738)
+
+The two tools pick their reference register each from their own reading of the tree
+(``u_channel_0.u_compare.capture_q[0]`` here), which moves a path from a register to an output by
+a picosecond or two and leaves a path from pin to pin alone.
+
+A path from a register to an output pays the same spread once. Inputs into registers are timed
+alike by both.
+
+Fix
+---
+
+``flow/common/reference.tcl`` is sourced by each level's layout settings and by the flat timing
+check ahead of their constraints. It takes every output budget with a reference pin, once the
+clock tree is built, and moves its setup value by the pin's late less early arrival in the SS
+scene. The spread is measured again after every new set of parasitics (estimate, extraction or a
+SPEF), so each stage's repair and reports see sign-off's figure. Hold budgets stay as written,
+which leaves the layout's hold at outputs the more pessimistic by the spread at FF. The budgets of
+the further modes that a stage reads for its repair scenes are also left as written, since a value
+set again later would land in the session's own mode.
+
+Agreement
+---------
+
+The same database (``lane_quad-route-6``, ``final.odb``) and sign-off's own SS parasitics of
+``lane_quad-signoff-5``, mission constraints, in the layout tool, against sign-off's slack of the same
+ends (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output (from)
+     - Sign-off
+     - Layout, before
+     - Layout, after
+   * - ``phy_tx[366]`` (``tsv_rx[367]``)
+     - -3.81
+     - -38.50
+     - -2.85
+   * - ``phy_tx[278]`` (``tsv_rx[279]``)
+     - -3.24
+     - -37.78
+     - -2.13
+   * - ``phy_tx[284]`` (``tsv_rx[285]``)
+     - -3.04
+     - -37.60
+     - -1.95
+   * - ``tsv_tx[322]`` (``phy_rx[321]``)
+     - -2.51
+     - -37.34
+     - -1.69
+   * - ``tsv_tx[101]`` (``phy_rx[100]``)
+     - -2.29
+     - -36.92
+     - -1.27
+   * - ``tsv_tx[56]`` (``phy_rx[55]``)
+     - -2.07
+     - -36.91
+     - -1.26
+   * - ``u_link.up_rec_data[2]`` D (``lnk_dn_rec_slot``), mission
+     - not in the worst list
+     - 3.45
+     - 3.45
+
+The layout tool now reads the lanes 0.8 to 1.1 ps better than sign-off, in the same order, where it
+read them 34 to 35 ps worse. The input into a register is unchanged, as it should be. The remaining
+picosecond was not traced further; the setup margin of the repairs (3 ps) covers it.
+
+What was not checked here
+-------------------------
+
+* Hold at the outputs keeps the old pessimism (the spread at FF).
+* The top's figures and the flat check's after the fix are in the top's sign-off record, since they
+  need the new layouts of both levels.
