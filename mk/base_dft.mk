@@ -156,35 +156,70 @@ $(TOP)/base_dft_routed.png: $(TOP)/final.def flow/base_dft/route_image.tcl
 		$(OPENROAD) -no_splash -exit flow/base_dft/route_image.tcl > $(TOP)/route_image.log 2>&1 \
 		|| { tail -20 $(TOP)/route_image.log; exit 1; }
 
-# base_dft: the views that chip integration reads, and the GDS
+# Hand-off folders of both levels, one for each, with work files and logs apart
+HANDOFF ?= $(BUILD)/handoff
+QUAD_HANDOFF := $(HANDOFF)/lane_quad
+TOP_HANDOFF := $(HANDOFF)/base_dft
+HANDOFF_WORK := $(HANDOFF)/work
+
+# base_dft: the views that chip integration reads, and the GDS, all from the final database
 # They read the same partition views as the top's own stages.
-TOP_VIEW_DIR := $(TOP)/views
 TOP_CORNERS := ss tt ff
-TOP_HANDOFF_VIEWS := $(addprefix $(TOP_VIEW_DIR)/base_dft,.lef .v .spef) \
-	$(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/base_dft_$(corner).lib) \
-	$(foreach mode,$(TOP_MODES),$(TOP_VIEW_DIR)/base_dft_$(mode).sdc)
+RFUSE_VIEWS := views/rfuse_64x16.lef $(foreach corner,$(TOP_CORNERS),views/rfuse_64x16_$(corner).lib)
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF)/base_dft,.lef .v .pg.v .scan _scan.order) \
+	$(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/base_dft_$(corner).lib $(TOP_HANDOFF)/base_dft_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/base_dft_$(mode).sdc) \
+	$(addprefix $(TOP_HANDOFF)/,$(notdir $(RFUSE_VIEWS)))
 top-handoff-views: $(TOP_HANDOFF_VIEWS)
-top-handoff: $(TOP)/final.gds top-handoff-views
+top-handoff: $(TOP_HANDOFF)/base_dft.gds top-handoff-views
+	@echo "handoff: base_dft in $(TOP_HANDOFF), $(words $(TOP_HANDOFF_VIEWS) .gds) files"
 
-# base_dft: netlist without the fill, abstract and extracted parasitics
-$(TOP_VIEW_DIR)/base_dft.lef $(TOP_VIEW_DIR)/base_dft.v $(TOP_VIEW_DIR)/base_dft.spef &: $(TOP)/final.def \
-		flow/base_dft/handoff.tcl
-	@echo "netlist, abstract and parasitics of base_dft"
-	@FLOW_BUILD=$(TOP) $(call layout,flow/base_dft/handoff.tcl,$(TOP)/handoff.log)
+# base_dft: a copy of the GDS, which holds the kit's cells and the partition's layout
+$(TOP_HANDOFF)/base_dft.gds: $(TOP)/final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
 
-# base_dft: timing views, one session a corner, each with the partition's view of its corner
-$(TOP_VIEW_DIR)/base_dft_%.lib: $(TOP)/final.def $(TOP_VIEW_DIR)/base_dft.spef $(call top_quad_lib,%) \
-		views/rfuse_64x16_%.lib $(TOP_SDC) flow/common/corners.tcl flow/base_dft/views.tcl
-	@echo "timing view of base_dft at $*"
-	@FLOW_BUILD=$(TOP) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) QUAD_LIB=$(call top_quad_lib,$*) \
-		$(call layout,flow/base_dft/views.tcl,$(TOP)/views_$*.log)
+# base_dft: netlists without the physical cells, with and without supply pins, and the abstract
+$(TOP_HANDOFF)/base_dft.v $(TOP_HANDOFF)/base_dft.pg.v $(TOP_HANDOFF)/base_dft.lef &: $(TOP)/final.def \
+		scripts/handoff_netlist.tcl
+	@echo "netlists and abstract of base_dft"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(TOP)/final.odb HANDOFF_LEVEL=base_dft HANDOFF_OUT=$(TOP_HANDOFF) HANDOFF_ABSTRACT=1 \
+		$(call layout,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/base_dft_netlist.log)
+
+# base_dft: scan chains traced in the final database, through the partition's own description
+$(TOP_HANDOFF)/base_dft.scan $(TOP_HANDOFF)/base_dft_scan.order &: $(TOP)/final.def $(QUAD_HANDOFF)/lane_quad.scan \
+		flow/common/scan.tcl flow/base_dft/clock_mux.tcl scripts/scan_description.tcl
+	@echo "scan description of base_dft"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(TOP)/final.odb HANDOFF_LEVEL=base_dft HANDOFF_OUT=$(TOP_HANDOFF) \
+		HANDOFF_PARTITION_SCAN=$(QUAD_HANDOFF)/lane_quad.scan \
+		$(call layout,scripts/scan_description.tcl,$(HANDOFF_WORK)/base_dft_scan.log)
+	@grep "^scan: PASS" $(HANDOFF_WORK)/base_dft_scan.log
+
+# base_dft: parasitics and timing view of each corner, one session a corner, each with the
+# partition's view of its corner
+$(TOP_HANDOFF)/base_dft_%.spef $(TOP_HANDOFF)/base_dft_%.lib: $(TOP)/final.def $(call top_quad_lib,%) \
+		views/rfuse_64x16_%.lib $(TOP_SDC) flow/common/corners.tcl scripts/handoff_corner.tcl
+	@echo "parasitics and timing view of base_dft at $*"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(TOP)/final.odb HANDOFF_LEVEL=base_dft HANDOFF_OUT=$(TOP_HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_CONSTRAINTS=$(TOP_SDC_DIR)/base_dft.sdc \
+		HANDOFF_LIBS="$(TOP_MACRO_LIBS:_ss.lib=_$*.lib) $(call top_quad_lib,$*)" \
+		$(call layout,scripts/handoff_corner.tcl,$(HANDOFF_WORK)/base_dft_corner_$*.log)
 
 # base_dft: each mode's constraints against the built tree, at the slow corner
-$(TOP_VIEW_DIR)/base_dft_%.sdc: $(TOP)/final.def $(TOP_VIEW_DIR)/base_dft.spef $(call top_quad_lib,ss) $(TOP_SDC) \
-		flow/common/corners.tcl flow/base_dft/modes.tcl
+$(TOP_HANDOFF)/base_dft_%.sdc: $(TOP)/final.def $(TOP_HANDOFF)/base_dft_ss.spef $(call top_quad_lib,ss) $(TOP_SDC) \
+		flow/common/corners.tcl flow/base_dft/handoff.tcl
 	@echo "constraints of base_dft in $* mode"
-	@FLOW_BUILD=$(TOP) FLOW_MODE=$* QUAD_LIB=$(call top_quad_lib,ss) \
-		$(call layout,flow/base_dft/modes.tcl,$(TOP)/modes_$*.log)
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(TOP)/final.odb HANDOFF_OUT=$(TOP_HANDOFF) HANDOFF_MODE=$* QUAD_LIB=$(call top_quad_lib,ss) \
+		$(call layout,flow/base_dft/handoff.tcl,$(HANDOFF_WORK)/base_dft_mode_$*.log)
+
+# base_dft: the fuse array's own views
+$(addprefix $(TOP_HANDOFF)/,$(notdir $(RFUSE_VIEWS))): $(TOP_HANDOFF)/%: views/%
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
 
 clean-top:
 	rm -rf $(TOP)

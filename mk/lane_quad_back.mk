@@ -36,7 +36,7 @@ $(QUAD)/eco.odb: $(QUAD)/route.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_ho
 
 # lane_quad: fill, the final database and DEF that sign-off reads, netlist, abstract and SPEF
 quad-final: $(QUAD)/final.def
-$(QUAD)/final.def: $(QUAD)/route.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_hooks.tcl flow/lane_quad/finish.tcl
+$(QUAD)/final.def: $(QUAD)/eco.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_hooks.tcl flow/lane_quad/finish.tcl
 	@echo "fill of lane_quad"
 	@FLOW_BUILD=$(QUAD) FLOW_SDC=$(QUAD_SDC_DIR)/layout.sdc \
 		$(call layout,flow/lane_quad/finish.tcl,$(QUAD)/final.log)
@@ -77,6 +77,42 @@ $(QUAD)/lane_quad_routed.png: $(QUAD)/final.def flow/lane_quad/image.tcl
 		$(OPENROAD) -no_splash -exit flow/lane_quad/image.tcl > $(QUAD)/image.log 2>&1 \
 		|| { tail -20 $(QUAD)/image.log; exit 1; }
 
-# lane_quad: everything that the top and sign-off read
-quad-handoff: $(QUAD)/final.gds quad-views $(QUAD_VIEW_DIR)/lane_quad.lef $(QUAD_VIEW_DIR)/lane_quad.v \
-	$(QUAD_VIEW_DIR)/lane_quad.spef
+# lane_quad: the hand-off folder, from the final database and the views that the top was built with
+QUAD_HANDOFF_COPIES := $(addprefix $(QUAD_HANDOFF)/,lane_quad.lef \
+	$(foreach corner,$(QUAD_CORNERS),lane_quad_$(corner).lib) $(foreach mode,$(QUAD_MODES),lane_quad_$(mode).sdc))
+QUAD_HANDOFF_VIEWS := $(QUAD_HANDOFF_COPIES) $(addprefix $(QUAD_HANDOFF)/lane_quad,.v .pg.v .scan _scan.order) \
+	$(foreach corner,$(QUAD_CORNERS),$(QUAD_HANDOFF)/lane_quad_$(corner).spef)
+quad-handoff: $(QUAD_HANDOFF)/lane_quad.gds $(QUAD_HANDOFF_VIEWS)
+	@echo "handoff: lane_quad in $(QUAD_HANDOFF), $(words $(QUAD_HANDOFF_VIEWS) .gds) files"
+
+# lane_quad: copies of the GDS, the abstract, the timing views and each mode's constraints
+$(QUAD_HANDOFF)/lane_quad.gds: $(QUAD)/final.gds
+	@mkdir -p $(QUAD_HANDOFF)
+	cp $< $@
+$(QUAD_HANDOFF_COPIES): $(QUAD_HANDOFF)/%: $(QUAD_VIEW_DIR)/%
+	@mkdir -p $(QUAD_HANDOFF)
+	cp $< $@
+
+# lane_quad: netlists without the physical cells, with and without supply pins
+$(QUAD_HANDOFF)/lane_quad.v $(QUAD_HANDOFF)/lane_quad.pg.v &: $(QUAD)/final.def scripts/handoff_netlist.tcl
+	@echo "netlists of lane_quad"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(QUAD)/final.odb HANDOFF_LEVEL=lane_quad HANDOFF_OUT=$(QUAD_HANDOFF) \
+		$(call layout,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/lane_quad_netlist.log)
+
+# lane_quad: scan chains traced in the final database
+$(QUAD_HANDOFF)/lane_quad.scan $(QUAD_HANDOFF)/lane_quad_scan.order &: $(QUAD)/final.def flow/common/scan.tcl \
+		scripts/scan_description.tcl
+	@echo "scan description of lane_quad"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(QUAD)/final.odb HANDOFF_LEVEL=lane_quad HANDOFF_OUT=$(QUAD_HANDOFF) \
+		$(call layout,scripts/scan_description.tcl,$(HANDOFF_WORK)/lane_quad_scan.log)
+	@grep "^scan: PASS" $(HANDOFF_WORK)/lane_quad_scan.log
+
+# lane_quad: parasitics of each corner, one session a corner
+$(QUAD_HANDOFF)/lane_quad_%.spef: $(QUAD)/final.def scripts/handoff_corner.tcl
+	@echo "parasitics of lane_quad at $*"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_DB=$(QUAD)/final.odb HANDOFF_LEVEL=lane_quad HANDOFF_OUT=$(QUAD_HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
+		$(call layout,scripts/handoff_corner.tcl,$(HANDOFF_WORK)/lane_quad_corner_$*.log)

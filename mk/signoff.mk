@@ -1,16 +1,15 @@
 # Hand-off views of both levels, and the whole sign-off
 
-.PHONY: handoff signoff signoff-lane_quad signoff-base_dft
+.PHONY: handoff signoff signoff-lane_quad signoff-base_dft signoff-netlist-sims
 
 # The top is built and timed on the partition's own views here, never on the stand-ins, also when
 # make starts before the partition has any
 ON_QUAD_VIEWS := QUAD_REAL=$(QUAD_VIEWS)/lane_quad.lef
 
-# Both levels to GDS, with the views that chip integration reads
+# Both levels to GDS, with the views that chip integration reads in $(HANDOFF)
 handoff:
 	@$(MAKE) --no-print-directory $(ON_QUAD_VIEWS) quad-handoff top-handoff
-	@echo "handoff: lane_quad in $(QUAD)/final.gds and $(QUAD_VIEW_DIR)"
-	@echo "handoff: base_dft in $(TOP)/final.gds and $(TOP_VIEW_DIR)"
+	@ls -l $(QUAD_HANDOFF) $(TOP_HANDOFF)
 
 # Run the sign-off command whole on one level, keeping its output beside its folder
 # The command exits 0 on OPEN and PARTIAL as well, so the step passes on SIGNOFF PASS alone.
@@ -28,11 +27,24 @@ signoff-lane_quad:
 signoff-base_dft:
 	@$(call signoff_level,base_dft)
 
+# Netlist simulations of memory BIST and wrapper access on the netlists that sign-off wrote from
+# each level's final DEF. A netlist older than that DEF is from an earlier layout, so the step fails.
+SIGNOFF_NETLIST_QUAD := $(SIGNOFF_OUT)/lane_quad/layout/final.v
+SIGNOFF_NETLIST_TOP := $(SIGNOFF_OUT)/base_dft/layout/final.v
+signoff-netlist-sims:
+	@for pair in "$(SIGNOFF_NETLIST_QUAD) $(QUAD)/final.def" "$(SIGNOFF_NETLIST_TOP) $(TOP)/final.def"; do \
+		set -- $$pair; \
+		test $$1 -nt $$2 || { echo "checks: FAIL no netlist from sign-off at $$1 newer than $$2"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory NETLIST_SIM_TOP=$(SIGNOFF_NETLIST_TOP) NETLIST_SIM_QUAD=$(SIGNOFF_NETLIST_QUAD) netlist-sims
+
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks
 # Each step runs to its end even when an earlier one failed, and the summary gives every step's
 # verdict, a level's as its sign-off line. The checks take what the layout left, so none of them
 # starts a stage of the flow again.
-SIGNOFF_STEPS := handoff top-sources-check signoff-lane_quad signoff-base_dft checks quad-scan-sim top-scan-sim fourstate
+SIGNOFF_CHECKS := $(filter-out netlist-sims,$(CHECK_TARGETS)) signoff-netlist-sims
+SIGNOFF_STEPS := handoff top-sources-check signoff-lane_quad signoff-base_dft $(SIGNOFF_CHECKS) quad-scan-sim top-scan-sim \
+	fourstate
 SIGNOFF_HOLD := $(addprefix -o ,$(QUAD)/place.odb)
 
 signoff:

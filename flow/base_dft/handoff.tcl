@@ -1,25 +1,23 @@
-# base_dft netlist, abstract and parasitics
+# base_dft constraints of one mode for the chip
 
+set mode $::env(HANDOFF_MODE)
+set out_dir $::env(HANDOFF_OUT)
 set_thread_count 4
-source flow/common/stage.tcl
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source flow/common/corners.tcl
 
-# Read the final database
-read_db $build_dir/final.odb
-set view_dir $build_dir/views
-file mkdir $view_dir
+# Read the final database and its wires with the slow corner's views, at which the modes are timed
+puts "handoff: reading $::env(HANDOFF_DB)"
+read_db $::env(HANDOFF_DB)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cells [lrange [corner_liberty_files SS] 0 end-1]
+set macros [list $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x64.lib views/rfuse_64x16_ss.lib]
+foreach file [concat $cells $macros $::env(QUAD_LIB)] {
+    read_liberty $file
+}
+read_spef $out_dir/base_dft_ss.spef
 
-# Write the netlist without the fill
-set fillers [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
-write_verilog -remove_cells $fillers $view_dir/base_dft.v
-stage_log "wrote $view_dir/base_dft.v"
-
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $view_dir/base_dft.lef
-stage_log "wrote $view_dir/base_dft.lef"
-
-# Extract the wires, which serves every corner, since the kit has one set of rules
-# The parasitics are written last, because make takes them as the mark of the whole step.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/base_dft.spef
-stage_log "wrote $view_dir/base_dft.spef"
+# Write the mode's constraints with the port budgets resolved against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/base_dft/$mode.sdc
+write_sdc $out_dir/base_dft_$mode.sdc
+puts "handoff: wrote $out_dir/base_dft_$mode.sdc"
