@@ -63,6 +63,7 @@
       "rtl/top/fuse_sequencer.sv",
       "rtl/top/fail_log.sv",
       "rtl/top/bist_controller.sv",
+      "rtl/top/lane_port_cells.sv",
       "rtl/top/base_dft.sv",
       "model/lane_test_model.sv",
       "tb/bench_report.sv",

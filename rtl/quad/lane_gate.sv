@@ -48,9 +48,10 @@ module lane_gate (
     .Y (neighbour_term)
   );
 
+  // Put the neighbour's term on pin A, the faster one, because it arrives later than the own term
   NOR3x2_ASAP7_75t_SL u_join (
-    .A (own_term),
-    .B (neighbour_term),
+    .A (neighbour_term),
+    .B (own_term),
     .C (test_local),
     .Y (lane_n)
   );

@@ -36,7 +36,7 @@ module lane_path (
   logic [95:0] phy_rx_n;
   logic [95:0] tsv_view;
 
-  // Invert each lane input at its pin, and tap it there for the captures
+  // Invert each lane input at its pin, and tap the true value there for the captures
   for (genvar j = 0; j < 96; j++) begin : g_input
     lane_input_cell u_tsv (
       .pin     (tsv_rx[j]),
@@ -78,14 +78,16 @@ module lane_path (
   assign phy_shift_n = ~({96{pass & core_ready}} & phy_shifted);
 
   // Build the test terms
+  // The output pins carry the complemented lane, so the data is inverted and the enables are
+  // not. With every enable low the terms stay low and the lanes pass through.
   assign pattern_shift = {96{pattern_only & test_remap}} & tsv_shifted;
   assign pattern_keep = {96{pattern_only}} & ~pattern_shift;
-  assign phy_test = ({96{drive_select}} & phy_update) | ({96{pattern_only}} & pattern_word);
-  assign tsv_test[0] = (drive_select & tsv_update[0]) | (pattern_keep[0] & pattern_word[0]);
+  assign phy_test = ({96{drive_select}} & ~phy_update) | ({96{pattern_only}} & ~pattern_word);
+  assign tsv_test[0] = (drive_select & ~tsv_update[0]) | (pattern_keep[0] & ~pattern_word[0]);
   for (genvar j = 1; j < 96; j++) begin : g_tsv_test
-    assign tsv_test[j] = (drive_select & tsv_update[j])
-                       | (pattern_keep[j] & pattern_word[j])
-                       | (pattern_shift[j] & pattern_word[j - 1]);
+    assign tsv_test[j] = (drive_select & ~tsv_update[j])
+                       | (pattern_keep[j] & ~pattern_word[j])
+                       | (pattern_shift[j] & ~pattern_word[j - 1]);
   end
 
   // Drive each lane output from its own input or its neighbour's

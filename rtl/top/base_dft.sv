@@ -255,6 +255,12 @@ module base_dft
   logic [7:0] west_scan_outer;
   logic [7:0] east_scan_outer;
 
+  // Partition lane pins, complemented
+  logic [1535:0] tsv_rx_n;
+  logic [1535:0] tsv_tx_n;
+  logic [1535:0] phy_rx_n;
+  logic [1535:0] phy_tx_n;
+
   // Run the core tree from wrck in test mode
   clock_mux u_clock_mux (
     .clk0    (core_clk),
@@ -587,6 +593,60 @@ module base_dft
     .log_rdata        (log_rdata)
   );
 
+  // Lane port cells, one set beside each partition
+  lane_port_cells u_ports0 (
+    .tsv_rx   (tsv_rx[0 +: 384]),
+    .tsv_rx_n (tsv_rx_n[0 +: 384]),
+    .tsv_tx_n (tsv_tx_n[0 +: 384]),
+    .tsv_tx   (tsv_tx[0 +: 384]),
+    .phy_rx   (phy_rx[0 +: 384]),
+    .phy_rx_n (phy_rx_n[0 +: 384]),
+    .phy_tx_n (phy_tx_n[0 +: 384]),
+    .phy_tx   (phy_tx[0 +: 384])
+  );
+
+  lane_port_cells u_ports1 (
+    .tsv_rx   (tsv_rx[384 +: 384]),
+    .tsv_rx_n (tsv_rx_n[384 +: 384]),
+    .tsv_tx_n (tsv_tx_n[384 +: 384]),
+    .tsv_tx   (tsv_tx[384 +: 384]),
+    .phy_rx   (phy_rx[384 +: 384]),
+    .phy_rx_n (phy_rx_n[384 +: 384]),
+    .phy_tx_n (phy_tx_n[384 +: 384]),
+    .phy_tx   (phy_tx[384 +: 384])
+  );
+
+  lane_port_cells u_ports2 (
+    .tsv_rx   (tsv_rx[768 +: 384]),
+    .tsv_rx_n (tsv_rx_n[768 +: 384]),
+    .tsv_tx_n (tsv_tx_n[768 +: 384]),
+    .tsv_tx   (tsv_tx[768 +: 384]),
+    .phy_rx   (phy_rx[768 +: 384]),
+    .phy_rx_n (phy_rx_n[768 +: 384]),
+    .phy_tx_n (phy_tx_n[768 +: 384]),
+    .phy_tx   (phy_tx[768 +: 384])
+  );
+
+  lane_port_cells u_ports3 (
+    .tsv_rx   (tsv_rx[1152 +: 384]),
+    .tsv_rx_n (tsv_rx_n[1152 +: 384]),
+    .tsv_tx_n (tsv_tx_n[1152 +: 384]),
+    .tsv_tx   (tsv_tx[1152 +: 384]),
+    .phy_rx   (phy_rx[1152 +: 384]),
+    .phy_rx_n (phy_rx_n[1152 +: 384]),
+    .phy_tx_n (phy_tx_n[1152 +: 384]),
+    .phy_tx   (phy_tx[1152 +: 384])
+  );
+
+  // Check the partition lane pins against the ports at every edge of either clock
+  lane_pins_on_core_clk: assert property (@(posedge core_clk)
+    {tsv_rx_n, tsv_tx_n, phy_rx_n, phy_tx_n} === ~{tsv_rx, tsv_tx, phy_rx, phy_tx})
+    else $error("a partition lane pin does not carry the complement of its port");
+
+  lane_pins_on_wrck: assert property (@(posedge wrck)
+    {tsv_rx_n, tsv_tx_n, phy_rx_n, phy_tx_n} === ~{tsv_rx, tsv_tx, phy_rx, phy_tx})
+    else $error("a partition lane pin does not carry the complement of its port");
+
   // West chain, inner then outer partition
   // Each outer partition returns its grants as empty record slots and closes
   // its boundary register onto the return path. Its onward link outputs stay open.
@@ -597,12 +657,12 @@ module base_dft
     .core_rst_n        (core_rst_n),
     .wrstn             (wrstn),
     .quad_id           (2'd1),
-    .tsv_rx            (tsv_rx[384 +: 384]),
-    .tsv_tx            (tsv_tx[384 +: 384]),
+    .tsv_rx            (tsv_rx_n[384 +: 384]),
+    .tsv_tx            (tsv_tx_n[384 +: 384]),
     .tsv_rep_data      (tsv_rep_data[4 +: 4]),
     .tsv_rep_valid     (tsv_rep_valid[4 +: 4]),
-    .phy_rx            (phy_rx[384 +: 384]),
-    .phy_tx            (phy_tx[384 +: 384]),
+    .phy_rx            (phy_rx_n[384 +: 384]),
+    .phy_tx            (phy_tx_n[384 +: 384]),
     .lnk_up_req_valid  (west_req_valid),
     .lnk_up_req_write  (west_req_write),
     .lnk_up_req_quad   (west_req_quad),
@@ -669,12 +729,12 @@ module base_dft
     .core_rst_n        (core_rst_n),
     .wrstn             (wrstn),
     .quad_id           (2'd0),
-    .tsv_rx            (tsv_rx[0 +: 384]),
-    .tsv_tx            (tsv_tx[0 +: 384]),
+    .tsv_rx            (tsv_rx_n[0 +: 384]),
+    .tsv_tx            (tsv_tx_n[0 +: 384]),
     .tsv_rep_data      (tsv_rep_data[0 +: 4]),
     .tsv_rep_valid     (tsv_rep_valid[0 +: 4]),
-    .phy_rx            (phy_rx[0 +: 384]),
-    .phy_tx            (phy_tx[0 +: 384]),
+    .phy_rx            (phy_rx_n[0 +: 384]),
+    .phy_tx            (phy_tx_n[0 +: 384]),
     .lnk_up_req_valid  (west_outer_req_valid),
     .lnk_up_req_write  (west_outer_req_write),
     .lnk_up_req_quad   (west_outer_req_quad),
@@ -742,12 +802,12 @@ module base_dft
     .core_rst_n        (core_rst_n),
     .wrstn             (wrstn),
     .quad_id           (2'd2),
-    .tsv_rx            (tsv_rx[768 +: 384]),
-    .tsv_tx            (tsv_tx[768 +: 384]),
+    .tsv_rx            (tsv_rx_n[768 +: 384]),
+    .tsv_tx            (tsv_tx_n[768 +: 384]),
     .tsv_rep_data      (tsv_rep_data[8 +: 4]),
     .tsv_rep_valid     (tsv_rep_valid[8 +: 4]),
-    .phy_rx            (phy_rx[768 +: 384]),
-    .phy_tx            (phy_tx[768 +: 384]),
+    .phy_rx            (phy_rx_n[768 +: 384]),
+    .phy_tx            (phy_tx_n[768 +: 384]),
     .lnk_up_req_valid  (east_req_valid),
     .lnk_up_req_write  (east_req_write),
     .lnk_up_req_quad   (east_req_quad),
@@ -814,12 +874,12 @@ module base_dft
     .core_rst_n        (core_rst_n),
     .wrstn             (wrstn),
     .quad_id           (2'd3),
-    .tsv_rx            (tsv_rx[1152 +: 384]),
-    .tsv_tx            (tsv_tx[1152 +: 384]),
+    .tsv_rx            (tsv_rx_n[1152 +: 384]),
+    .tsv_tx            (tsv_tx_n[1152 +: 384]),
     .tsv_rep_data      (tsv_rep_data[12 +: 4]),
     .tsv_rep_valid     (tsv_rep_valid[12 +: 4]),
-    .phy_rx            (phy_rx[1152 +: 384]),
-    .phy_tx            (phy_tx[1152 +: 384]),
+    .phy_rx            (phy_rx_n[1152 +: 384]),
+    .phy_tx            (phy_tx_n[1152 +: 384]),
     .lnk_up_req_valid  (east_outer_req_valid),
     .lnk_up_req_write  (east_outer_req_write),
     .lnk_up_req_quad   (east_outer_req_quad),
