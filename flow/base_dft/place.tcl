@@ -13,10 +13,10 @@ set db_block [ord::get_db_block]
 # Swap the spine's flops for their scan twins
 scan_swap $scan_enable_port $scan_exclude
 
-# Put a port cell on every lane, in the strip beside its partition pin
+# Place the port cell of every lane and repair pin in the strip beside its partition pin
 # Repair leaves these cells and their nets as they are.
 set quad_box [[$db_block findInst u_quad0] getBBox]
-set port_cells [insert_lane_port_cells $lane_port_master]
+set port_cells [concat [find_lane_port_cells] [insert_lane_port_cells $repair_port_master]]
 place_lane_port_cells $port_cells [$quad_box yMax] [$quad_box yMin] $lane_port_window
 set kept {}
 foreach item $port_cells {

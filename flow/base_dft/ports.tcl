@@ -1,6 +1,31 @@
 # Lane port cells
 
-# Put a cell of the given master between each lane port and its partition pin, and return
+# Find the port cell that the RTL puts between each lane port and its partition pin, and return
+# {inst north x} for each, x being the pin's centre in database units
+proc find_lane_port_cells {} {
+    set db_block [ord::get_db_block]
+    set cells {}
+    foreach bterm [$db_block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^(tsv_rx|tsv_tx|phy_rx|phy_tx)\[(\d+)\]$} $name -> bus bit]} continue
+        set pins [[$bterm getNet] getITerms]
+        if {[llength $pins] != 1} { error "ports: $name reaches [llength $pins] pins, not one port cell" }
+        set cell [[lindex $pins 0] getInst]
+        if {[[$cell getMaster] isBlock]} { error "ports: $name reaches the partition pin [[lindex $pins 0] getName] without a port cell" }
+        set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+        set pin ""
+        foreach iterm [[[$cell findITerm $inner] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+        }
+        if {$pin eq ""} { error "ports: the port cell [$cell getName] of $name reaches no partition pin" }
+        set box [$pin getBBox]
+        lappend cells [list $cell [string match tsv_* $bus] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    stage_log "found [llength $cells] lane port cells"
+    return $cells
+}
+
+# Put a cell of the given master between each repair port and its partition pin, and return
 # {inst north x} for each, x being the pin's centre in database units
 proc insert_lane_port_cells {master_name} {
     set db_block [ord::get_db_block]
@@ -9,7 +34,7 @@ proc insert_lane_port_cells {master_name} {
     set cells {}
     foreach bterm [$db_block getBTerms] {
         set name [$bterm getName]
-        if {![regexp {^(tsv_rx|tsv_tx|phy_rx|phy_tx|tsv_rep_data|tsv_rep_valid)\[(\d+)\]$} $name -> bus bit]} continue
+        if {![regexp {^(tsv_rep_data|tsv_rep_valid)\[(\d+)\]$} $name -> bus bit]} continue
         set port_net [$bterm getNet]
         set pins [$port_net getITerms]
         if {[llength $pins] != 1} { error "ports: $name reaches [llength $pins] pins, not one partition pin" }
@@ -28,7 +53,7 @@ proc insert_lane_port_cells {master_name} {
         set box [$pin getBBox]
         lappend cells [list $cell [string match tsv_* $bus] [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
-    stage_log "inserted [llength $cells] lane port cells ($master_name)"
+    stage_log "inserted [llength $cells] repair port cells ($master_name)"
     return $cells
 }
 

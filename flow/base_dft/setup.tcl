@@ -112,10 +112,10 @@ proc bump_sites {} {
 }
 
 # Placement
-# Every lane port has its own cell in the strip beside its partition pin. It is a buffer, not an
-# inverter, because the partition's lane pins carry the port's own value in every mode. Of the
-# SLVT buffers, BUFx6f gave the shortest pass-through at the first placement.
-set lane_port_master BUFx6f_ASAP7_75t_SL
+# Every lane and repair port has its own cell in the strip beside its partition pin. The lanes'
+# inverters come from the RTL. Each repair pin gets a buffer, since it carries the port's own
+# value, and of the SLVT buffers BUFx6f gave the shortest path at the first placement.
+set repair_port_master BUFx6f_ASAP7_75t_SL
 set lane_port_window 2.0
 set spine_density 0.60
 
