@@ -47,19 +47,19 @@ if {$sdc_mode ne "shift"} {
 }
 
 # Lanes
-# The top allows 355 ps outside its TSV ports and 400 ps outside its PHY ports. On the way in,
-# the locked BUFx4f driver adds 16 ps, 17 ps with the 5% derate, ahead of the top's INVx4 port
-# cell, which is this partition's driving cell. On the way out, the top's INVx4 port cell into
-# 4 fF adds 12 ps, 13 ps derated, behind this partition's pin.
-#   tsv_rx 355 + 17 = 372    phy_rx 400 + 17 = 417
-#   tsv_tx 355 + 13 = 368    phy_tx 400 + 13 = 413
-# The mission pass-through then has 889 - 25 - 417 - 368 = 79 ps from phy_rx to tsv_tx, and
-# 889 - 25 - 372 - 413 = 79 ps from tsv_rx to phy_tx. That holds the top's INVx4 input cell
-# (12 ps) and the partition's input cell, crossing, lane gate and output cell (63 ps derated)
-# of the top's 109 ps. The repair pins take the TSV budget.
+# The top allows 355 ps outside its TSV ports and 400 ps outside its PHY ports, and puts an INVx4
+# between each lane port and its partition pin. Its sign-off times the locked BUFx4f driver into
+# a port at up to 3.8 ps and the INVx4 behind it at up to 11.6 ps with the wire to the pin, at SS
+# and derated. This partition times that INVx4 itself as its driving cell, at about 5.1 ps from
+# an ideal edge, so an input's budget holds the other 10.3 ps. On the way out the top's INVx4 and
+# its port take up to 15.6 ps. Each budget keeps under a picosecond in hand.
+#   tsv_rx 355 + 3.8 + 11.6 - 5.1 = 365.3, so 366    phy_rx 400 + 10.3, so 411
+#   tsv_tx 355 + 15.6 = 370.6, so 371                 phy_tx 400 + 15.6, so 416
+# The mission pass-through then has 889 - 25 - 411 - 371 = 82 ps from phy_rx to tsv_tx, and
+# 889 - 25 - 366 - 416 = 82 ps from tsv_rx to phy_tx, the top's INVx4 input cell included.
 set tsv_inputs [get_ports {tsv_rx[*]}]
 set phy_inputs [get_ports {phy_rx[*]}]
-set tsv_outputs [get_ports {tsv_tx[*] tsv_rep_data[*] tsv_rep_valid[*]}]
+set tsv_outputs [get_ports {tsv_tx[*]}]
 set phy_outputs [get_ports {phy_tx[*]}]
 if {$sdc_mode eq "shift"} {
     # Scan shift times every port on wrck at 4 ns, as the top does
@@ -69,10 +69,10 @@ if {$sdc_mode eq "shift"} {
     # In wrapper access the boundary cells drive and capture the lanes on wrck, as the next
     # die's boundary cells do, so the budgets count from wrck
     set lane_clock $wrapper
-    lassign {372 417 368 413} tsv_in phy_in tsv_out phy_out
+    lassign {366 411 371 416} tsv_in phy_in tsv_out phy_out
 } else {
     set lane_clock $core
-    lassign {372 417 368 413} tsv_in phy_in tsv_out phy_out
+    lassign {366 411 371 416} tsv_in phy_in tsv_out phy_out
 }
 set_input_delay {*}$lane_clock -max $tsv_in $tsv_inputs
 set_input_delay {*}$lane_clock -max $phy_in $phy_inputs
@@ -80,6 +80,22 @@ set_input_delay {*}$lane_clock -min 0 $lane_inputs
 set_output_delay {*}$lane_clock -max $tsv_out $tsv_outputs
 set_output_delay {*}$lane_clock -max $phy_out $phy_outputs
 set_output_delay {*}$lane_clock -min 0 [concat $tsv_outputs $phy_outputs]
+
+# Repair pins
+# The repair sender is clocked by core_clk in every mode but shift, and the DRAM dies take the
+# remap on the stack's core clock, so the pins keep the TSV budget on core_clk even in wrapper
+# access. Each has a BUFx6f port cell at the top, which took about 22 ps at SS with its port.
+# Scan shift times them on wrck at 4 ns, as every other port.
+set repair_outputs [get_ports {tsv_rep_data[*] tsv_rep_valid[*]}]
+if {$sdc_mode eq "shift"} {
+    set repair_clock $wrapper
+    set repair_out 4000
+} else {
+    set repair_clock $core
+    set repair_out [expr {355 + 23}]
+}
+set_output_delay {*}$repair_clock -max $repair_out $repair_outputs
+set_output_delay {*}$repair_clock -min 0 $repair_outputs
 
 # Link toward the spine and away from it
 # A hop is one period between registers on both sides of a 10 um channel. Each side keeps
