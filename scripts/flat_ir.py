@@ -18,8 +18,45 @@ CAVEAT = (
 )
 
 
+# Each SRAM's power for IR, in mW, as the specification gives it
+SRAM_MW = {"fakeram_256x128": 2.4, "fakeram_256x64": 1.2, "fakeram7_2048x39": 2.0}
+
+
 class CannotRun(Exception):
     pass
+
+
+def check_srams(role, folder, figures):
+    """Each SRAM of the level as sign-off's power check counted it, against its figure
+
+    Sign-off counts an SRAM at what its Liberty gives, and cannot count it at a figure below that.
+    A grid fed from ideal sources drops no less at any node when a load draws more, so the level's
+    drop stands as a bound on the drop with every SRAM at its figure only where each SRAM was
+    counted at its figure or above. A lower count would understate the drop, and is refused.
+    """
+    path = folder / "power" / "instances.tsv"
+    try:
+        with open(path, newline="") as stream:
+            rows = list(csv.DictReader(stream, delimiter="\t"))
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}") from None
+    if not rows or not {"instance", "cell", "total_w"} <= rows[0].keys():
+        raise CannotRun(f"{path} has no instance, cell and total_w columns")
+    excess = 0.0
+    for row in rows:
+        if row["cell"] not in figures:
+            continue
+        try:
+            counted = 1e3 * float(row["total_w"])
+        except ValueError:
+            raise CannotRun(f"{path}: the power of {row['instance']} is not a number") from None
+        figure = figures[row["cell"]]
+        print(f"flat_ir: {role} {row['instance']} ({row['cell']}): counted {counted:.3f} mW, its figure {figure:g} mW")
+        if counted < figure:
+            raise CannotRun(f"{row['instance']} was counted at {counted:.3f} mW, below its figure of {figure:g} mW, "
+                            "so the drop would be understated")
+        excess += counted - figure
+    return excess
 
 
 def read_voltages(path):
@@ -74,7 +111,13 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="flat limit in percent of the supply, at that power")
     parser.add_argument("--top-share", type=float, required=True, help="the top's share in percent, at that power")
     parser.add_argument("--partition-share", type=float, required=True, help="the partition's share in percent")
+    parser.add_argument("--sram", action="append", default=[], metavar="MASTER=MW",
+                        help="an SRAM's power for IR, in place of the specification's")
     arguments = parser.parse_args()
+    arguments.figures = dict(SRAM_MW)
+    for entry in arguments.sram:
+        master, _, milliwatts = entry.partition("=")
+        arguments.figures[master] = float(milliwatts)
     instances = arguments.instances.split(",")
 
     try:
@@ -93,6 +136,8 @@ def judge(arguments, instances):
             raise CannotRun(f"no IR reports at {folder / 'ir'}; run the sign-off command's ir check on that level first")
         supplies[role], status = supply_volts(folder)
         print(f"flat_ir: {role} {folder}: supply {supplies[role]:.3f} V, its own ir check {status}")
+        excess = check_srams(role, folder, arguments.figures)
+        print(f"flat_ir: {role}: its SRAMs were counted {excess:.2f} mW above their figures, so its drop is a bound")
     supply = supplies["top"]
     if abs(supplies["partition"] - supply) > 0.01 * supply:
         raise CannotRun(f"the levels were analysed at different supplies ({supplies['top']:.3f} and {supplies['partition']:.3f} V)")

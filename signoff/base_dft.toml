@@ -4,10 +4,15 @@ include = ["signoff/base_dft.limits.toml", "signoff/base_dft_sources.toml"]
 design = "design.json"
 patience = 3
 
-# The build folders, which a trial run can name with -D top=FOLDER -D quad=FOLDER
+# The build folders, which a trial run can name with -D top=FOLDER -D quad=FOLDER, and the bench
+# run and window that power is measured on, which -D power_test=RUN -D power_from=FIGURE
+# -D power_to=FIGURE move
 [vars]
 top = "build/base_dft"
 quad = "build/lane_quad"
+power_test = "test=workload"
+power_from = "virus_start_ns"
+power_to = "virus_end_ns"
 
 [files]
 synth = "$top/synth.v"
@@ -59,15 +64,15 @@ lib = { slow = "views/rfuse_64x16_ss.lib", typical = "views/rfuse_64x16_tt.lib",
 model = ["sim/sim_hooks_pkg.sv", "sim/rfuse_64x16.sv"]
 
 # Power at the power-virus workload
+# The partitions take the power of their own sign-off run. The SRAMs get no macro_mw, which only
+# adds to what their Liberty gives, and that alone (3.2 mW each, nearly all of it the clock pin's
+# energy) is above the 1.2 mW and 2.0 mW that the specification takes for IR. The project's flat
+# IR script checks that no SRAM counts below its figure.
 [power]
 mode = "lanetest"
-workload = "test=workload"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
-# The SRAMs' power for IR, as the specification gives it, added to what their views give. The
-# partitions take the power of their own sign-off run.
-macro_mw.fakeram_256x64 = 1.2
-macro_mw.fakeram7_2048x39 = 2.0
+workload = "$power_test"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Scan, added by the layout flow
 [[inserted]]
@@ -172,18 +177,13 @@ reason = "The scan chains run from scan_in through an inner and an outer partiti
 # Ends of the spine's chains outside shift mode
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = [
+    "u_bist_controller.*", "u_command_engine.*", "u_fail_log.*", "u_fuse_sequencer.*",
+    "u_link_master.*", "u_packet_port.*", "u_spare_allocator.*", "u_wrapper_port.*",
+]
 to = ["scan_out"]
 modes = ["mission", "lanetest", "wrapper"]
-reason = "scan_out is driven only by the last flop of a chain, which the flow picks by placement, and outside shift mode nothing samples it. Shift mode times the chains on wrck, which then clocks every register."
-
-# Repair pins in wrapper access
-[[crossing]]
-scheme = "other"
-from = ["u_quad*.tsv_rep_data", "u_quad*.tsv_rep_valid"]
-to = ["tsv_rep_data", "tsv_rep_valid"]
-modes = ["wrapper"]
-reason = "The repair pins are a serial bus on core_clk from each partition to the DRAM dies (interface specification, Repair pins). Wrapper mode times them with the TSV lanes on wrck, but no boundary cell drives or captures them."
+reason = "scan_out is driven only by the last flop of one of the spine's chains, and the flow picks that flop by placement, so every register of the spine's modules is named here by its RTL name. Outside shift mode nothing samples scan_out. Shift mode times the chains on wrck, which then clocks every register."
 
 # Lanes into the partitions
 [[crossing]]

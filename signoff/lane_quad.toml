@@ -3,9 +3,13 @@
 include = "signoff/lane_quad.limits.toml"
 design = "designs/lane_quad.json"
 
-# The build folder, which a trial run can name with -D quad=FOLDER
+# The build folder, which a trial run can name with -D quad=FOLDER, and the bench run and window
+# that power is measured on, which -D power_test=RUN -D power_from=FIGURE -D power_to=FIGURE move
 [vars]
 quad = "build/lane_quad"
+power_test = "test=workload"
+power_from = "virus_start_ns"
+power_to = "virus_end_ns"
 
 [files]
 synth = "$quad/synth.v"
@@ -109,13 +113,14 @@ name = "fakeram_256x128"
 model = ["sim/sim_hooks_pkg.sv", "sim/fakeram_256x128.sv"]
 
 # Power at the power-virus workload, run by the top's bench
+# No macro_mw here: it only adds to what the SRAM's Liberty gives, and that alone (3.2 mW, nearly
+# all of it the clock pin's energy) is above the 2.4 mW that the specification takes for IR. The
+# project's flat IR script checks that no SRAM counts below its figure.
 [power]
 mode = "lanetest"
-workload = "test=workload"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
-# The SRAMs' power for IR, as the specification gives it, added to what their views give
-macro_mw.fakeram_256x128 = 2.4
+workload = "$power_test"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Scan, added by the layout flow
 [[inserted]]
@@ -205,17 +210,9 @@ reason = "The generator word reaches the lane gates only under lane mode without
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset_sync.sync_stage2", "u_wrap_core_reset_sync.sync_stage2"]
-to = ["tsv_tx", "phy_tx", "tsv_rep_data", "tsv_rep_valid"]
+to = ["tsv_tx", "phy_tx"]
 modes = ["wrapper"]
-reason = "Either reset forces both lane selects off at once, without a clock, so the lanes pass through as the 1500 rule on WRSTN requires, and a core reset holds the repair pins low (design specification, Clocks and resets, and interface specification, Resets and Repair pins). These outputs leave the boundary drive only while a reset lasts, and change only when it asserts or releases."
-
-# Repair pins in wrapper access
-[[crossing]]
-scheme = "other"
-from = ["u_channel_*.u_repair.data_q", "u_channel_*.u_repair.valid_q"]
-to = ["tsv_rep_data", "tsv_rep_valid"]
-modes = ["wrapper"]
-reason = "The repair pins are a serial bus on core_clk to the DRAM dies, with data and valid launched together from core_clk registers (interface specification, Repair pins). Wrapper mode times them with the TSV lanes on wrck, but no boundary cell drives or captures them."
+reason = "Either reset forces both lane selects off at once, without a clock, so the lanes pass through as the 1500 rule on WRSTN requires (design specification, Clocks and resets, and interface specification, Resets). These outputs leave the boundary drive only while a reset lasts, and change only when it asserts or releases. The repair pins, which a core reset holds low, are timed on core_clk in this mode and are no crossing."
 
 # Chain ends outside shift mode
 [[crossing]]

@@ -5,15 +5,37 @@ read_db $build_dir/floorplan.odb
 set db_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.14
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.14
+# Give M8 and M9 the sheet resistance of M7
+# The platform states none for them. Sign-off's IR check takes 0.401 ohm a square, as for M7, and
+# so does this run, so that both solve the same grid. The extraction rules' 8.4e-3 ohm/um at the
+# minimum width is a thousand times lower and hid most of the mesh's drop.
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance 0.401
+}
 
-# Power estimate at the power-virus workload, in watts
-# A partition is estimated at 26 mW. Its four 256x128 SRAMs are counted on top of that in the
-# first case, and taken to be inside it in the second.
+# Power at the power-virus workload, in watts
+# A partition takes the power of its cells from its own sign-off run's report.json (QUAD_REPORT,
+# by default sign-off's usual folder) where there is one, else the estimate of 26 mW. Its four
+# 256x128 SRAMs are counted at 2.4 mW each, on top of the cells in the first case and taken to be
+# inside them in the second.
 set quad_power 26.0e-3
 set bitmap_power 2.4e-3
+set quad_report [expr {[info exists ::env(QUAD_REPORT)] ? $::env(QUAD_REPORT) : "build/signoff/lane_quad/report.json"}]
+if {[file exists $quad_report]} {
+    # Take the report's own figures, which are plain numbers, and not the checks' tables
+    set channel [open $quad_report]
+    set text [read $channel]
+    close $channel
+    foreach name {power_mw macro_power_mw} {
+        if {![regexp "\"$name\": (\[-0-9.eE+\]+)\[,\}\]" $text -> figure($name)]} {
+            error "ir: $quad_report gives no $name"
+        }
+    }
+    set quad_power [expr {1e-3 * ($figure(power_mw) - $figure(macro_power_mw))}]
+    set quad_run_power [expr {1e-3 * $figure(power_mw)}]
+    stage_log [format "partition: %.2f mW of cells from %s" [expr {$quad_power * 1e3}] $quad_report]
+}
 set fail_log_power 2.0e-3
 set remap_power 1.2e-3
 # A lane port cell is an INVx4 into 4 fF that switches in half the cycles at 1.125 GHz: 0.81 uW
@@ -113,6 +135,15 @@ set top_power [expr {$spine_power + [llength $port_carriers] * $port_cell_power 
 stage_log [format "spine: %d cells, %.2f mW on %d carriers" $spine_cells [expr {$spine_power * 1e3}] [llength $spine_carriers]]
 stage_log [format "lane port cells: %d, %.2f mW" [llength $port_carriers] [expr {[llength $port_carriers] * $port_cell_power * 1e3}]]
 
+# Take the supply pins off the M9 straps, which stay as plain wires
+# The solver feeds a net at every pin it has as well as at the bump sources, and the M9 straps
+# are the design's supply pins over their whole length.
+foreach net {VDD VSS} {
+    foreach bterm [[$db_block findNet $net] getBTerms] {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -125,8 +156,11 @@ puts $report "# base_dft early static IR from estimated currents, fed at the bum
 puts $report "# drop_pct is the worst node against the supply, at_1.25x the same at 1.25 times the power"
 puts $report [format "%-15s %-4s %8s %7s %8s %9s  %-34s %s" case rail power_mW drop_mV drop_pct at_1.25x \
     "worst instance, x y um, mV" "worst partition, mV"]
-foreach {case bitmaps} {bitmaps_added 4 bitmaps_inside 0} {
-    set partition_power [expr {$quad_power + $bitmaps * $bitmap_power}]
+# With the partition's own run, a third case takes its whole power as that run counts it, which
+# is what sign-off's analysis of the top draws.
+set cases [list bitmaps_added [expr {$quad_power + 4 * $bitmap_power}] bitmaps_inside $quad_power]
+if {[info exists quad_run_power]} { lappend cases own_run $quad_run_power }
+foreach {case partition_power} $cases {
     foreach inst $quads {
         set_pdnsim_inst_power -inst [$inst getName] -power $partition_power
     }

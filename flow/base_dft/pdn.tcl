@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
     -starts_with POWER
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 0.8 -starts_with POWER
+set m7_offset 0.8
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -39,9 +40,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Partitions: the M7 straps land on their M6 supply pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $quad_master -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+# Partitions: dense M7 straps on their M6 supply pins
+# A partition's whole current enters the top's grid at its M6 pins, and the worst drop of the top
+# sat on those pins midway between the bump rows. The top routes no signal over a partition (its
+# signals use the strips, channels and spine), so M7 there carries the supply alone: a VDD and a
+# VSS strap in every 1.8 um, with a full via array at every crossing with the M6 pins and M8. At
+# that pitch every core strap falls on a partition strap of its own net, so each partition gets a
+# grid of its own, its offset set to the phase of the core straps over it.
+set quad_m7_pitch [expr {$m7_pitch / 3.0}]
+foreach inst [instances_of $quad_master 4] {
+    set west [expr {[[$inst getBBox] xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set phase [expr {$core_margin + $m7_offset - $west}]
+    set phase [expr {$phase - $quad_m7_pitch * floor($phase / $quad_m7_pitch)}]
+    define_pdn_grid -name [$inst getName] -voltage_domains CORE -macro -instances [$inst getName] -halo {0 0 0 0}
+    add_pdn_stripe -grid [$inst getName] -layer M7 -width $m7_width -pitch $quad_m7_pitch -offset $phase \
+        -starts_with POWER
+    add_pdn_connect -grid [$inst getName] -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+    add_pdn_connect -grid [$inst getName] -layers {M7 M8}
+}
 
 # Fail log: turned 90 degrees, its M4 supply stripes run north-south under the M6 straps, which
 # reach them by stacked vias
