@@ -127,11 +127,12 @@ foreach place $quad_places {
 
 # Place the spine's macros
 # The fail log, turned 90 degrees, lies along the north edge with its pins facing south into
-# the spine's logic.
+# the spine's logic. Its clock pin puts it on the M5 tracks and, by less than a track off the rows,
+# on the M4 tracks too, where the router looks for the entries of a block's pins.
 set spine_middle [expr {$spine_x + $spine_width / 2.0}]
 set fail_log_y [expr {$die_height - $core_margin - $fail_log_short}]
 set fail_log_y [expr {$fail_log_y - [m6_clear_rows $fail_log_y -1] * $row_height}]
-place_block $fail_log [expr {$spine_middle - $fail_log_long / 2.0}] $fail_log_y R90 0 clk
+place_block $fail_log [expr {$spine_middle - $fail_log_long / 2.0}] $fail_log_y R90 0 clk clk
 
 # The fuse array (R0, pins west) and the remap SRAM (MY, pins east) stand upright back to back on
 # the spine's south edge, each pin edge facing the spine's logic. Each pin edge lies midway

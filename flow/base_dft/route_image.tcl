@@ -8,7 +8,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $build_dir/fakeram7_2048x39.lef
+read_lef $lef_dir/fakeram7_2048x39.lef
 read_lef $lef_dir/fakeram_256x64.lef
 read_lef views/rfuse_64x16.lef
 read_lef $::env(QUAD_LEF)

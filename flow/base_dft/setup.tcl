@@ -8,13 +8,11 @@ source flow/common/reference.tcl
 source flow/common/platform.tcl
 
 # Read the top's macros and the partition's abstract
-# The fail log lies turned, so it comes from a run-time copy with its pins widened along the pin
-# edge, on which the router's landing stays on the pin. Drawn stubs outside the macro passed the
-# sign-off routing and LVS checks but left 35 of its nets without connections in the extracted
-# parasitics, so that no timing check could read them.
+# The fail log lies turned, which leaves its 24 nm M4 pins no entry along the tracks. The routing
+# stages replace the router's landing on each pin with a stub via of the design's own, so the
+# kit's LEF is read as it stands.
 source flow/base_dft/macro_pins.tcl
-widened_pin_lef $platform_dir/lef/fakeram7_2048x39.lef $build_dir/fakeram7_2048x39.lef 0.036
-read_lef $build_dir/fakeram7_2048x39.lef
+read_lef $platform_dir/lef/fakeram7_2048x39.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef views/rfuse_64x16.lef
 read_lef $::env(QUAD_LEF)
