@@ -6,27 +6,65 @@ SIGNOFF ?= signoff
 
 .PHONY: ci quad-equiv quad-fault check-floorplan-faults
 
-# CI: each step is timed, and the first that fails stops the run
+# CI: each step is timed and logged, and CI fails if any step fails
 # Mutants need a passing bench, so the function step fails until the bench passes. Coverage runs
 # from the RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+# Thread shares
+# The function checks run beside the partition's steps on 4 threads each, and the top follows
+# on all 8. The partition's early sign-off needs at least 4, because with fewer it audits the
+# exceptions of one mode at a time. On 8 the top's early sign-off audits three modes at once.
+CI_SHARE := 4
+CI_TOP_SHARE := 8
+
+# Step: $(call ci_step,NAME,COMMAND,LOG)
 ci_step = start=$$(date +%s); echo "ci: $(1)"; \
-	if $(2); then status=passed; else status=FAILED; fi; \
+	if { $(2); } > $(3) 2>&1; then status=passed; tail -1 $(3); else status=FAILED; tail -40 $(3); fi; \
 	echo "ci: $(1): $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
 	test $$status = passed
 
+.PHONY: ci-function ci-quad-place ci-quad-faults ci-quad-equiv ci-quad-early ci-top
+
+# Run both branches to the end, then the top
+# Make with -k waits for every step of both branches and fails if any failed. The partition's
+# checks are skipped when its placement fails, and make lists them as not remade.
 ci:
 	@rm -rf $(CI)/steps.txt
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
-	@$(call ci_step,function checks of base_dft ($(CI_FUNCTION_CHECKS)),$(SIGNOFF) run -j $(THREADS) signoff/base_dft.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function)
-	@$(call ci_step,lane_quad through placement,$(MAKE) --no-print-directory quad-place)
-	@$(call ci_step,lane_quad placement checks on planted faults,$(MAKE) --no-print-directory check-floorplan-faults > $(CI)/faults.log 2>&1 || { cat $(CI)/faults.log; false; })
-	@$(call ci_step,lane_quad equivalence after placement,$(MAKE) --no-print-directory quad-equiv)
-	@$(call ci_step,lane_quad early sign-off,$(SIGNOFF) run -j $(THREADS) signoff/lane_quad.toml --early $(QUAD)/place.def --out $(CI)/early_lane_quad)
-	@$(call ci_step,base_dft synthesis,$(MAKE) --no-print-directory top-synth)
-	@$(call ci_step,base_dft early sign-off,$(SIGNOFF) run -j $(THREADS) signoff/base_dft.toml --early $(TOP)/synth.v --out $(CI)/early_base_dft)
-	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 ci-function ci-quad-faults ci-quad-equiv ci-quad-early || status=1; \
+	$(MAKE) --no-print-directory ci-top || status=1; \
+	seconds=$$(( $$(date +%s) - $$(cat $(CI)/start) )); \
+	if [ $$status = 0 ]; then verdict=passed; else verdict=FAILED; fi; \
+	echo "ci: $$verdict in $$seconds s" | tee -a $(CI)/steps.txt; \
+	exit $$status
+
+# Function checks of base_dft
+ci-function:
+	@mkdir -p $(CI)
+	@$(call ci_step,function checks of base_dft ($(CI_FUNCTION_CHECKS)),$(SIGNOFF) run -j $(CI_SHARE) signoff/base_dft.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function,$(CI)/function.log)
+
+# lane_quad through placement, then its checks
+ci-quad-place:
+	@mkdir -p $(CI)
+	@$(call ci_step,lane_quad through placement,$(MAKE) --no-print-directory quad-place THREADS=$(CI_SHARE),$(CI)/quad_place.log)
+
+ci-quad-faults: ci-quad-place
+	@$(call ci_step,lane_quad placement checks on planted faults,$(MAKE) --no-print-directory check-floorplan-faults THREADS=$(CI_SHARE),$(CI)/faults.log)
+
+ci-quad-equiv: ci-quad-place
+	@$(call ci_step,lane_quad equivalence after placement,$(MAKE) --no-print-directory quad-equiv THREADS=$(CI_SHARE),$(CI)/quad_equiv.log)
+
+ci-quad-early: ci-quad-place
+	@$(call ci_step,lane_quad early sign-off,$(SIGNOFF) run -j $(CI_SHARE) signoff/lane_quad.toml --early $(QUAD)/place.def --out $(CI)/early_lane_quad,$(CI)/early_lane_quad.log)
+
+# base_dft synthesis and early sign-off
+ci-top:
+	@mkdir -p $(CI)
+	@$(call ci_step,base_dft synthesis,$(MAKE) --no-print-directory top-synth THREADS=$(CI_TOP_SHARE),$(CI)/top_synth.log)
+	@$(call ci_step,base_dft early sign-off,$(SIGNOFF) run -j $(CI_TOP_SHARE) signoff/base_dft.toml --early $(TOP)/synth.v --out $(CI)/early_base_dft,$(CI)/early_base_dft.log)
 
 # lane_quad: equivalence of the placed netlist to the RTL
 # Scan is compared in functional mode, so scan_en is held at 0 and the scan outputs, which the

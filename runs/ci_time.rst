@@ -1,0 +1,122 @@
+CI time with parallel branches
+==============================
+
+``make ci`` used to run its seven steps one after another. The last green
+run before this change, on commit ``03d5c73``, took 2,064 s from an empty
+build, and an earlier commit had taken 1,602 s. The aim is 1,200 s. Two steps
+made up most of the time. The function checks took 863 s, nearly all of it
+in mutants, and the partition's early sign-off took 806 s.
+
+Cause
+-----
+
+Neither long step needs the other. The function checks need no layout, and
+the top's synthesis treats the partition as a black box, so only the
+partition's own checks wait for its placement.
+
+The partition's early sign-off was also slower than its four cores allow.
+Sign-off audits the exceptions of each mode once, at SS, and the other
+corners of that mode wait for that audit. With ``-j 4`` three of its four
+workers belong to the first mode, so only two audits run at a time. In the
+run on ``03d5c73`` the audits of mission and lanetest ran side by side for
+5 min 35 s and 5 min 47 s, and wrapper (5 min 51 s) and shift (1 min 39 s)
+followed. The top's
+early run has the same pattern on a smaller scale.
+
+Fix
+---
+
+``mk/ci.mk`` now runs two branches side by side on 4 threads each:
+
+* the function checks of base_dft
+  (``lock,design,bench,mutants,coverage``), and
+* lane_quad through placement, followed by the placement checks on planted
+  faults, equivalence after placement and early sign-off.
+
+Make runs the two branches with ``-j 2 -k``. At most two steps of 4 threads
+are therefore running at any time, every step runs to its end, and CI fails
+if any step failed. When placement fails, make does not run the three
+partition steps after it and lists them as not remade. The top's synthesis
+and early sign-off follow on all 8 threads. With 8 cores its early run audits
+mission, lanetest and wrapper at the same time.
+
+The checks and their inputs are the same as before. Every step still writes
+its timed line and verdict to ``build/ci/steps.txt``, now followed by the
+total. Its output goes to its own log in ``build/ci/`` (``function.log``,
+``quad_place.log``, ``faults.log``, ``quad_equiv.log``,
+``early_lane_quad.log``, ``top_synth.log``, ``early_base_dft.log``). The
+console shows the last line of each log, or its last 40 lines when the step
+fails.
+
+Results
+-------
+
+Both runs after the change were made on commit ``a800a22`` with the new
+``mk/ci.mk`` on top of it, by ``.ci/run`` in a fresh worktree with an empty
+build folder. Other jobs shared the machine. The one-minute load average
+was between 16 and 25 on 15 cores for most of run A, and between 3 and 21
+(13.5 on average) in run B, so run A is slower in every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before, ``03d5c73`` (s)
+     - Run A (s)
+     - Run B (s)
+   * - function checks of base_dft
+     - 863
+     - 1,292
+     - 828
+   * - lane_quad through placement
+     - 47
+     - 111
+     - 43
+   * - lane_quad placement checks on planted faults
+     - 27
+     - 44
+     - 22
+   * - lane_quad equivalence after placement
+     - 11
+     - 18
+     - 8
+   * - lane_quad early sign-off
+     - 806
+     - 1,293
+     - 858
+   * - base_dft synthesis
+     - 3
+     - 2
+     - 3
+   * - base_dft early sign-off
+     - 307
+     - 187
+     - 134
+   * - **total**
+     - **2,064**
+     - **1,655**
+     - **1,068**
+
+Every step passed in all three runs. The figures of the checks are the same
+in all three (lines and branches 100%, mutants 96.7% and control mutants 85%,
+84,456 timed endpoints in lane_quad, 17 and 26 exceptions). In run B the
+partition's branch (931 s) was the longer one. Its audits of mission and
+lanetest took 6 min 40 s and 6 min 56 s side by side. The top's three audits
+took 68 s to 70 s together, with shift following in 20 s.
+
+What was not checked
+--------------------
+
+No serial run was made on ``a800a22``, so the before column comes from a
+different commit and another load on the machine. The lock check had no
+``../shared/lock`` beside the worktree and reported N/A, as it did in the run
+on ``03d5c73``.
+
+Failure handling was tested on a scratch build folder. With the sign-off
+command replaced by ``false``, the function step failed at once, the
+partition's branch ran to its end and CI failed. With synthesis replaced by
+``false``, placement failed, its three checks were not run and CI failed.
+
+Running the partition's early sign-off before its fault and equivalence
+checks would take those two steps off the longer branch when the function
+checks end first. This was not tried.
