@@ -177,13 +177,10 @@ reason = "The scan chains run from scan_in through an inner and an outer partiti
 # Ends of the spine's chains outside shift mode
 [[crossing]]
 scheme = "other"
-from = [
-    "u_bist_controller.*", "u_command_engine.*", "u_fail_log.*", "u_fuse_sequencer.*",
-    "u_link_master.*", "u_packet_port.*", "u_spare_allocator.*", "u_wrapper_port.*",
-]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["mission", "lanetest", "wrapper"]
-reason = "scan_out is driven only by the last flop of one of the spine's chains, and the flow picks that flop by placement, so every register of the spine's modules is named here by its RTL name. Outside shift mode nothing samples scan_out. Shift mode times the chains on wrck, which then clocks every register."
+reason = "scan_out is driven only by the last flop of one of the spine's chains, and the flow picks that flop by placement. Every register of the spine lies in one of its modules, whose RTL instance names begin with u_, and the check fails on a name that ends no chain, so the ends are named by that one pattern. Cells that the layout adds (lockup latches, buffers) never end a chain. Outside shift mode nothing samples scan_out. Shift mode times the chains on wrck, which then clocks every register."
 
 # Lanes into the partitions
 [[crossing]]

@@ -94,10 +94,10 @@ set core [at_mean_arrival core_clk]
 set wrapper [at_mean_arrival wrck]
 
 # Lanes
-# TSV lanes have 355 ps outside and PHY lanes 400 ps, in and out. The repair pins take the TSV
-# budget. In wrapper access the boundary cells drive and capture the lanes on wrck, as the next
-# die's boundary cells do, so the budgets count from wrck; scan shift times them at 4 ns of wrck.
-set tsv_outputs [get_ports {tsv_tx[*] tsv_rep_data[*] tsv_rep_valid[*]}]
+# TSV lanes have 355 ps outside and PHY lanes 400 ps, in and out. In wrapper access the boundary
+# cells drive and capture the lanes on wrck, as the next die's boundary cells do, so the budgets
+# count from wrck; scan shift times them at 4 ns of wrck.
+set tsv_outputs [get_ports {tsv_tx[*]}]
 set phy_outputs [get_ports {phy_tx[*]}]
 switch -- $sdc_mode {
     shift {
@@ -119,6 +119,19 @@ set_input_delay {*}$lane_clock -min 0 $lane_inputs
 set_output_delay {*}$lane_clock -max $tsv_budget $tsv_outputs
 set_output_delay {*}$lane_clock -max $phy_budget $phy_outputs
 set_output_delay {*}$lane_clock -min 0 [concat $tsv_outputs $phy_outputs]
+
+# Repair pins
+# The repair senders in the partitions are clocked by core_clk in every mode but shift, and the
+# DRAM dies take the remap on the stack's core clock, so the pins keep the TSV budget on core_clk
+# in wrapper access too. Scan shift times them on wrck at 4 ns.
+set repair_outputs [get_ports {tsv_rep_data[*] tsv_rep_valid[*]}]
+if {$sdc_mode eq "shift"} {
+    set repair_clock $wrapper
+} else {
+    set repair_clock $core
+}
+set_output_delay {*}$repair_clock -max $tsv_budget $repair_outputs
+set_output_delay {*}$repair_clock -min 0 $repair_outputs
 
 # Wrapper port
 set wrapper_inputs [get_ports {wsp_*} -filter "direction == input"]
@@ -165,22 +178,39 @@ if {$sdc_mode ne "shift"} {
     # Hold across the asynchronous clocks is left to the handshake
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks wrck]
     # A lane input on one clock reaches the other clock's registers in the partitions only as a
-    # held word. Its delay counts from the tree's mean arrival, so its bound keeps the latency at
-    # both ends.
+    # held word, which settles within a core period. Its delay counts from the launching tree's
+    # mean arrival, so its bound keeps the latency at both ends. The clocks are asynchronous, and
+    # the offset between the two trees' mean arrivals sets no time between a launch and a capture,
+    # so the bound adds it back and counts the period from each tree's own mean arrival. With
+    # several corners in one session the least offset is taken.
     if {[lindex $lane_clock 1] eq "wrck"} {
-        # A lane input on wrck reaches the core's compare captures as a held word in wrapper access
-        set_max_delay 889 -from $lane_inputs -to [get_clocks core_clk]
+        lassign {wrck core_clk} launch capture
     } else {
-        # A lane input on core_clk reaches the boundary registers on wrck as a held word
-        set_max_delay 889 -from $lane_inputs -to [get_clocks wrck]
+        lassign {core_clk wrck} launch capture
+    }
+    set corners {""}
+    if {[info commands sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
+        set corners [lmap scene [sta::scenes] { $scene name }]
+    }
+    set offsets {}
+    foreach corner $corners {
+        lappend offsets [expr {[mean_clock_arrival $launch $corner] - [mean_clock_arrival $capture $corner]}]
+    }
+    set held_word_bound [expr {889 + [tcl::mathfunc::min {*}$offsets]}]
+    if {$launch eq "wrck"} {
+        # In wrapper access the neighbouring dies' boundary cells launch the lanes on wrck and hold them for a wrck period or more, and the compare captures take them on core_clk only while a run is loaded or running: one core period from each tree's mean arrival
+        set_max_delay $held_word_bound -from $lane_inputs -to [get_clocks core_clk]
+    } else {
+        # Mission and test traffic is launched on the stack's core clock, and the boundary cells sample it on wrck (SAMPLE): one core period from each tree's mean arrival
+        set_max_delay $held_word_bound -from $lane_inputs -to [get_clocks wrck]
     }
     # A reset's assertion reaches every synchronizer and register of the die within two core
     # periods, each partition taking one of them from its own pin
     set_max_delay 1778 -ignore_clock_latency -from $resets
     # The wrapper reset also holds wsp_wso low through logic, and the tester reads that port 4 ns before a wrck edge, so it keeps the wrck period
     set_max_delay 10000 -ignore_clock_latency -from [get_ports wrstn] -to [get_ports wsp_wso]
-    # A reset turns the TSV lanes to pass-through without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 355 ps outside
-    set_max_delay 2133 -ignore_clock_latency -from $resets -to $tsv_outputs
+    # A reset turns the TSV lanes to pass-through and the repair pins low without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 355 ps outside
+    set_max_delay 2133 -ignore_clock_latency -from $resets -to [concat $tsv_outputs $repair_outputs]
     # A reset turns the PHY lanes to pass-through without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 400 ps outside
     set_max_delay 2178 -ignore_clock_latency -from $resets -to $phy_outputs
     # A reset's release is retimed by its synchronizer, so the raw pin has no hold check

@@ -31,6 +31,33 @@ report_cts -out_file $build_dir/cts.tree.rpt
 # Hang the SRAM and fuse array clock pins on the register tree
 sram_clock_attach $macro_clock_pins core_clk
 
+# Buffer registers that lie far from their leaf buffer
+# Such a register hangs at the end of a long leaf wire, and an SRAM pin hung on the same leaf
+# above loads it further, which the tree builder did not see. A buffer of its own beside the
+# register keeps the edge at its clock pin sharp.
+set far_sink_um 30.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_sinks 0
+foreach port {core_clk wrck} {
+    foreach leaf [clock_leaf_nets $port] {
+        lassign $leaf net driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+            if {!$found || $distance <= $far_sink_um} continue
+            set register [$iterm getInst]
+            insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$register getName]/CLK"] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_far -net_name clknet_far
+            [[$register findITerm CLK] getNet] setSigType CLOCK
+            stage_log [format "%s/CLK on a buffer of its own, %.1f um from its leaf driver" [$register getName] $distance]
+            incr far_sinks
+        }
+    }
+}
+stage_log "$far_sinks registers far from their leaf driver buffered"
+
 # Repair setup in wrapper access first
 # The layout constraints hold the boundary drive off, as in mission mode, so the path from each
 # reset through the drive and the partitions to the lanes is timed in wrapper access alone. The
