@@ -29,17 +29,22 @@ set sram_long [expr {[$sram_master_db getHeight] / double($dbu)}]
 set sram_short [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_area [expr {4 * $sram_long * $sram_short}]
 
-# Size the core: cells, one tap every 25 um of each row and the repair allowance at the target,
-# plus the SRAMs, as a 2.5:1 rectangle of whole rows and sites
-set placed_area [expr {$cell_area * (1.0 + $buffer_allowance) * 1.01}]
-set core_area [expr {$sram_area + $placed_area / $target_utilization}]
-set height [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {2 * int(ceil($height / $row_height / 2.0))}]
-set sites [expr {int(ceil($height * $aspect_ratio / $site_width))}]
+# Take the core of the outline at RTL freeze, and check that the cells, one tap every 25 um of
+# each row and the repair allowance still fit it within the placement check's band
+# The DRAM stack fixes the die, so the outline that the target utilization gave at the freeze
+# stands, and what the design has gained since raises the utilization instead.
+set rows $frozen_rows
+set sites $frozen_sites
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
+set placed_area [expr {$cell_area * (1.0 + $buffer_allowance) * 1.01}]
+set estimate [expr {$placed_area / ($core_width * $core_height - $sram_area)}]
 stage_log [format "cells %.0f um2, placed estimate %.0f um2, SRAMs %.0f um2" $cell_area $placed_area $sram_area]
-stage_log [format "core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+stage_log [format "core %.3f x %.3f um, %d rows of %d sites, estimated utilization %.1f%%" \
+    $core_width $core_height $rows $sites [expr {100.0 * $estimate}]]
+if {$estimate > $utilization_ceiling} {
+    error "floorplan: the cells need [format %.1f%% [expr {100.0 * $estimate}]] of the frozen core, over [format %.0f%% [expr {100.0 * $utilization_ceiling}]]"
+}
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
 set die_width [expr {$core_width + 2 * $core_margin}]

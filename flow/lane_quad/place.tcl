@@ -111,6 +111,26 @@ detailed_placement
 # Repair setup again where legalizing moved repair's buffers out of the full lane rows
 estimate_parasitics -placement
 repair_timing -setup
+
+# Buffer again every input that restructuring joined straight to logic
+# Repair keeps the port buffers it sizes, but a rebuilt cone can take a port in on a gate of its
+# own, and sign-off asks for a buffer at every port that switches.
+set rejoined 0
+foreach bterm [$db_block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk wrck}} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $loads]} continue
+    incr rejoined
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name "port_rejoin_$rejoined" \
+        -net_name "port_rejoin_net_$rejoined"
+}
+stage_log "$rejoined inputs joined to logic buffered again"
 detailed_placement
 check_placement -verbose
 

@@ -13,6 +13,12 @@ source flow/common/platform.tcl
 # the core is sized.
 set target_utilization 0.56
 set aspect_ratio 2.5
+
+# The outline at RTL freeze, which that utilization gave in a 2.5:1 rectangle: a core of
+# 218.7 x 87.48 um and a die of 19,464 um2. The die does not grow past it.
+set frozen_rows 324
+set frozen_sites 4050
+set utilization_ceiling 0.59
 set buffer_allowance 0.06
 set site asap7sc7p5t
 set row_height 0.270
