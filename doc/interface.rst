@@ -180,6 +180,17 @@ Each lane is a pair of one-way signals on each side. ``phy_rx`` and
 ``tsv_tx`` carry the write direction (host to DRAM) and ``tsv_rx`` and
 ``phy_tx`` carry the read direction.
 
+Lane values in this document are those at the top's ports, which carry the
+true lane in every mode. The top places an INVx4 port cell between every lane
+port and its partition pin, in both directions, because an inverter there
+keeps the mission pass-through within its budget (``doc/spec.rst``, Timing
+budgets). Every lane pin of ``lane_quad`` (``tsv_rx``, ``tsv_tx``,
+``phy_rx``, ``phy_tx``) therefore carries the complement of its port's
+value. If you verify ``lane_quad`` alone, the mission equations below hold
+at its pins unchanged, since the pass-through does not invert. A test word or
+an EXTEST word appears complemented at its output pins, and the boundary
+cells and the comparators take the complement of what its input pins carry.
+
 Remap
 ~~~~~
 
@@ -280,6 +291,13 @@ new 32-bit remap serially: ``tsv_rep_valid`` is 1 for exactly 32 consecutive
 cycles and ``tsv_rep_data`` carries bit 0 first. Both pins are 0 otherwise. A
 write that arrives during a send restarts the send with the new value. A core
 reset stops a send and drives both pins to 0.
+
+Both pins are driven by registers on ``core_clk`` in mission, test run and
+wrapper access, and the DRAM dies must sample them on the stack's core clock.
+Their budget is the TSV budget (355 ps outside the die) on ``core_clk`` in
+these modes. The boundary drive of ``WS_EXTEST`` and ``WS_CLAMP`` does not
+reach them, because the boundary register has no cell on the repair pins. In
+scan shift the sender is clocked by ``wrck`` and the pins are timed at 4 ns.
 
 Lane test
 ---------
@@ -939,3 +957,180 @@ port takes its first bit on the third rising edge of ``wrck`` after ``wrstn``
 rises, so a stopped ``wrck`` must give two edges before you drive the port.
 On the core side, a packet updated in the first ``wrck`` cycle after
 ``core_ready`` rises is accepted.
+
+Test sequences
+--------------
+
+These sequences use the wrapper port and the lane pins alone. Each names the
+testbench run (``tb/run.sh NAME``) that performs it on the RTL, and says where
+that run covers it only in part.
+
+Register access
+~~~~~~~~~~~~~~~
+
+Every sequence is built from three operations on the serial port:
+
+#. Load an instruction: with ``wsp_select_wir`` at 1, shift the 3-bit code in,
+   bit 0 first, then pulse ``wsp_update_wr`` for one ``wrck`` cycle and set
+   ``wsp_select_wir`` back to 0.
+#. Send a packet: with ``WP_CONFIG`` loaded, shift the 64-bit packet in, bit 0
+   first, in 64 cycles of ``wsp_shift_wr``, then pulse ``wsp_update_wr``.
+#. Take the response: with ``WP_STATUS`` loaded, pulse ``wsp_capture_wr`` and
+   shift the status WDR out (bits 0 to 44 are enough when you do not need the
+   counts). Repeat until ``response_valid`` is 1 with your packet's tag, then
+   take the read data from bits 31:0 and ``response_error`` from bit 37.
+
+For example, a write of ``CONTROL`` with ``run_start`` and tag 0 is the packet
+0xC420000100000001. Below, "write ``A`` = ``V``" and "read ``A``" each stand
+for one packet and its response, and every write must complete with
+``response_error`` 0. "Wait for ``STATUS`` bits" means reading ``STATUS``
+(0x0003) until they hold. Global channel ``n`` is local channel ``n mod 4`` of
+partition ``n div 4``, so its registers are at ``CH(n) + offset`` with
+``CH(n) = 0x8000 + 0x2000 (n div 4) + 0x800 (n mod 4)``.
+
+Entering each mode
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Mode
+     - Steps
+     - Testbench run
+   * - mission
+     - Hold ``core_rst_n`` and ``wrstn`` low with ``test_mode`` and ``scan_en``
+       at 0 and both clocks running. Release ``wrstn``, then ``core_rst_n``.
+       Capture the status WDR until ``core_ready`` and ``remap_loaded`` are
+       1. The WIR then holds ``WS_BYPASS`` and no channel has lane mode set.
+     - every run starts so; ``mission`` checks the lanes
+   * - lanetest
+     - From mission, set ``enable`` and ``lane_mode`` in a channel's
+       ``CH_CONTROL`` (see the lane test below). Write ``CH_CONTROL`` = 0 to
+       go back.
+     - ``patterns``
+   * - wrapper
+     - Load ``WS_PRELOAD``, pulse ``wsp_capture_wr``, shift the 3072 WBR bits
+       to be driven, pulse ``wsp_update_wr``, then load ``WS_EXTEST``. Each
+       capture then samples ``tsv_rx`` and ``phy_rx`` and each update drives
+       ``tsv_tx`` and ``phy_tx``. Load ``WS_BYPASS`` to go back.
+     - ``wrapper`` (sections PRELOAD, EXTEST, CLAMP)
+   * - shift
+     - Set ``test_mode`` to 1 and clock every register on ``wrck``. Shift
+       with ``scan_en`` at 1 and capture with ``scan_en`` at 0, on the chains
+       of the hand-off's scan description. To go back, set ``scan_en`` and
+       ``test_mode`` to 0 and assert both resets, since the shift leaves scan
+       data in every register.
+     - not in this testbench; ``make top-scan-sim`` shifts every chain of
+       the netlist and checks that no fuse strobe occurs
+
+Lane test on one channel
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For channel ``n``, with the lanes looped back outside the block with a latency
+of ``L`` cycles on the side that you compare:
+
+#. Write ``CH(n)+0x001`` (``CH_SEED``), ``CH(n)+0x002`` (``CH_LATENCY``) =
+   ``L``, ``CH(n)+0x003`` (``CH_STEPS``) = ``K``, ``CH(n)+0x004``
+   (``CH_BIN``) and ``CH(n)+0x010`` to ``0x012`` (``CH_MASK``).
+#. Write ``CH(n)+0x000`` (``CH_CONTROL``) with ``enable``, the pattern,
+   ``compare_side``, ``test_remap`` and ``lane_mode``, for example 0x25 for
+   PRBS31 compared on ``tsv_rx`` without the remap.
+#. Write ``CONTROL`` (0x0001) = 0x1 (``run_start``).
+#. Wait for ``STATUS.run_busy`` (bit 1) at 0.
+#. Read ``CH(n)+0x005`` (``CH_STATUS``: ``done`` 1, ``any_fail``),
+   ``CH(n)+0x006`` (``CH_STEP_COUNT`` = ``K``), ``CH(n)+0x014`` to ``0x016``
+   (``CH_STICKY``) and ``CH(n)+0x020`` to ``0x037`` (``CH_COUNT``).
+#. Write ``CH_CONTROL`` = 0 to give the lanes back to the pass-through.
+
+Testbench: ``bist`` runs channel 0 alone (section "fail log and remap image
+filled before the memory test") through steps 1 to 4, but checks only the fail
+log's count there. Steps 5 and 6 are checked on runs of several channels at
+once, in ``patterns``, ``bins`` and the last section of ``bist``.
+
+Lane test on all 16 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Do steps 1 and 2 above for every channel, then write ``run_start`` once. Every
+enabled channel starts in the same cycle. Wait for ``run_busy`` at 0 and read
+each channel's results as in step 5.
+
+Testbench: ``patterns`` (section "lane test on all 16 channels" and the
+results against the model), and ``workload`` with PRBS31 on both sides.
+
+Reading the bitmap and the fail log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a run has ended, and with no memory test running:
+
+#. Read ``CH(n)+0x007`` (``CH_BINS_WRITTEN``) = ``m``.
+#. For each entry ``e`` below ``m``, read ``CH(n)+0x400+4e`` to
+   ``CH(n)+0x403+4e``: words 0 to 2 hold the fail vector, word 3 bits 127:96
+   of the entry.
+#. Read ``LOG_COUNT`` (0x0004) = ``N`` and ``LOG_DROPPED`` (0x0005).
+#. For each record ``e`` below ``N``, read ``0x1000+2e`` (record bits 31:0) and
+   ``0x1001+2e`` (bits 38:32).
+#. Write ``CONTROL`` = 0x40 (``log_clear``) before the next run if you want an
+   empty log.
+
+Testbench: ``patterns`` and ``bins`` read the bitmap entries and ``patterns``
+the fail log, each against the model. ``records`` fills and overflows the log
+and clears it.
+
+Allocating spares
+~~~~~~~~~~~~~~~~~
+
+#. Run a lane test on every channel to be repaired, compared on ``tsv_rx``
+   with ``test_remap`` at 0 and the spare places unmasked.
+#. Write ``CONTROL`` = 0x8 (``alloc_start``).
+#. Wait for ``STATUS.alloc_done`` (bit 6) at 1 and ``alloc_busy`` (bit 5) at 0.
+#. Read ``STATUS.alloc_unrepairable`` (bit 7), ``ALLOC_RESULT`` (0x0007), and
+   for each channel ``c`` ``REMAP_IMAGE[c]`` (0x0010 + ``c``) and
+   ``ALLOC_GROUPS[c]`` (0x0020 + ``c``).
+
+Testbench: ``repair`` (sections "raw TSV test" and "spare allocation").
+
+Programming the fuses and the reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an allocation, with ``test_mode`` and ``scan_en`` at 0:
+
+#. Write ``FUSE_ARM`` (0x0002) = 0xA5 and read it back as 0xA5.
+#. Write ``CONTROL`` = 0x10 (``fuse_program``).
+#. Wait for ``STATUS.fuse_done`` (bit 9) at 1 and ``fuse_busy`` (bit 8) at 0.
+   ``FUSE_ARM`` then reads 0.
+#. Assert ``core_rst_n`` and release it. The lanes pass through unrepaired,
+   and each channel sends its burned remap on its repair pins.
+#. Capture the status WDR until ``core_ready`` and ``remap_loaded`` are 1.
+#. Read ``STATUS``: ``remap_loaded`` 1 and ``fuse_blank`` 0. Read each
+   channel's ``CH(n)+0x008`` (``CH_REMAP``), which must equal the
+   ``REMAP_IMAGE`` value read after the allocation.
+
+Testbench: ``repair`` covers this in part. Its section "fuse program" burns
+the image and then reloads it with ``CONTROL.fuse_load`` written during the
+program sequence, and reads back ``CH_REMAP`` of channels 0 and 2. Its last
+section asserts ``core_rst_n`` in mission traffic and checks the reload at the
+lanes, at the repair pins and in ``STATUS.remap_loaded``, but does not read
+``CH_REMAP`` after that reset.
+
+Memory BIST of all 18 SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no run, allocation or fuse sequence in progress:
+
+#. Write ``CONTROL`` = 0x4 (``bist_start``). ``STATUS.bist_busy`` (bit 2) is
+   then 1.
+#. Wait for ``STATUS.bist_done`` (bit 3) at 1 and ``bist_busy`` at 0. The
+   2048-word fail-log SRAM takes longest, about 2 x 10 x 2048 core cycles.
+#. Read ``STATUS.bist_fail`` (bit 4) and ``BIST_RESULT`` (0x0006), which is 0
+   when all 18 pass.
+#. Read ``Q_BIST`` of each partition at ``0x8100 + 0x2000q``: bit 1 done, bits
+   7:4 its failing SRAMs.
+
+The test clears the fail log, the staged remap image and every channel's
+``CH_BINS_WRITTEN``, so read them before you start it and run an allocation
+again after it.
+
+Testbench: ``bist`` (sections "memory BIST with stuck bits in u_quad1's
+bitmaps and the fail log" and "memory BIST of all 18 SRAMs passing"), also
+run on the netlists of both levels by ``make netlist-sims``.

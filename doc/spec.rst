@@ -186,7 +186,8 @@ Each TSV output and each PHY output therefore chooses between only two
 neighbouring lanes, and each mission lane, repaired or not, crosses the same
 fixed chain of cells (see Timing budgets). The test word and the EXTEST word
 enter the lane gate as one precomputed term, so the lane has the same depth in
-all modes. A group can hold one
+all modes. The partition's lane pins carry the complemented lane values (see
+Timing budgets), so that term carries the inverted data. A group can hold one
 repair.
 
 The remap of all 16 channels is stored together in one fuse array, the
@@ -422,13 +423,37 @@ block. At the top each lane port needs a buffer or inverter, and so does
 each partition pin. The locked port driver, the two top port cells and the
 partition's own cells share the 109 ps, and the total of inversions is even.
 
-The partition's budgets are derived from the top's. On the way in, the locked
-BUFx4f driver adds 17 ps (16 ps, derated) before the top's INVx4 port cell,
-and that cell is the partition's driving cell in its constraints, so its
-delay is timed inside the partition. On the way out, the top's INVx4 port
-cell into 4 fF adds 13 ps. This leaves 889 - 25 - 372 - 413 = 79 ps for the
-path from ``tsv_rx`` to ``phy_tx`` and the same from ``phy_rx`` to ``tsv_tx``,
-including the top's input cell.
+The top's port cells are INVx4 inverters (SLVT), one at every lane port in
+both directions, which the RTL instantiates in ``lane_port_cells`` beside each
+partition. Buffers were tried there first, and a pair of BUFx6f took 43.7 ps
+at SS where this budget allows about 12 ps for each INVx4
+(``runs/base_dft_signoff.rst``). Because the port cells invert, every lane
+pin of a partition carries the complement of its lane, while the top's ports
+carry the true values, so nothing outside the die changes. The partition's
+pass-through does not invert from pin to pin and works at either polarity.
+Only the boundary capture and the test drive depend on it: the capture tap at
+the input cell does not invert, so the captures see the true value, and the
+test and EXTEST data are inverted before they enter the lane gate.
+
+The partition's budgets are derived from the top's port budgets and from the
+top's own port cells as its sign-off times them at SS, derated. The locked
+BUFx4f driver takes up to 3.8 ps into a port, and the INVx4 behind it up to
+11.6 ps with its wire to the partition pin. The partition's constraints name
+that INVx4 as the driving cell of each lane pin, and its timer gives the cell
+about 5.1 ps from an ideal edge, so an input budget holds the other 10.3 ps.
+On the way out, the top's INVx4 and its port take up to 15.6 ps. Each budget
+is rounded up, which keeps under a picosecond in hand, and leaves
+889 - 25 - 366 - 416 = 82 ps for the path from ``tsv_rx`` to ``phy_tx`` and
+the same from ``phy_rx`` to ``tsv_tx``, including the top's input cell. The
+partition's share and the top's own cells then add up to the 109 ps, so a
+lane with slack at the partition's share has about the same slack port to
+port at the top. The figures are those of the top built with INVx4 port cells
+on the partition of ``lane_quad-route-6``. A first split had assumed 17 ps
+for the driver and 13 ps for the output cell, which gave the partition 79 ps
+and left the top 4 ps that it did not use.
+
+The repair pins have a BUFx6f port cell each, which took about 22 ps at SS
+with its port, so their budget is 355 + 23 ps.
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +462,35 @@ including the top's input cell.
      - Budget (ps)
      - Derivation
    * - ``tsv_rx`` in
-     - 372
-     - 355 + 17 for the driver
+     - 366
+     - 355 + 3.8 + 11.6 - 5.1, rounded up
    * - ``phy_rx`` in
-     - 417
-     - 400 + 17
-   * - ``tsv_tx`` and ``tsv_rep_*`` out
-     - 368
-     - 355 + 13 for the top output cell
+     - 411
+     - 400 + 10.3, rounded up
+   * - ``tsv_tx`` out
+     - 371
+     - 355 + 15.6, rounded up
    * - ``phy_tx`` out
-     - 413
-     - 400 + 13
+     - 416
+     - 400 + 15.6, rounded up
+   * - ``tsv_rep_*`` out
+     - 378
+     - 355 + 23 for the BUFx6f port cell
+
+In mission and test runs every lane budget counts from ``core_clk``. In
+wrapper access the boundary cells drive and capture the lanes on ``wrck``, as
+the neighbouring dies' boundary cells do, so the lane budgets count from
+``wrck`` there. The repair pins have no boundary cell. Their senders run on
+``core_clk`` in every mode but scan, and the DRAM dies sample them on the
+stack's core clock, so they keep the TSV budget on ``core_clk`` in wrapper
+access as well. In scan shift every pin, the repair pins included, is timed
+at 4 ns of ``wrck``.
+
+A lane value that the registers of the other clock take (the boundary cells'
+sample in mission and test runs, the compare capture in wrapper access) must
+settle within one core period. Because the clocks are asynchronous, that
+period counts from each clock's own mean arrival, and the offset between the
+two trees' mean arrivals is added to the bound.
 
 Each lane crosses the partition's height through four inverting stages, all
 of them cells that the RTL instantiates in small wrapper modules and the flow
@@ -476,9 +519,39 @@ The function is the AND-OR of the plan's lane gate for every input, and the
 depth is the same in every mode because the test and EXTEST words enter as
 one precomputed term. A one-stage AOI221 was judged about 6 ps slower than
 this chain at placement, because its series stack is slow with the crossing
-wire's slew. The input cell also drives a small inverter at its root, which
-feeds the compare and boundary captures, so the crossing carries only the two
-lane terms it feeds. The measured figures are in ``runs/``.
+wire's slew. The neighbour's term goes to pin A of the NOR3, the faster
+input, because it arrives about 5 ps after the own term
+(``runs/lane_quad_eco.rst``).
+
+The input cell also drives a small tap at its root, which feeds the compare
+and boundary captures, so the crossing carries only the two lane terms and
+one small input. The tap is two hold buffers in series (HB1xp67 then
+HB3xp67, RVT). It does not invert, because the pin carries the complemented
+lane, and it delays the capture branch alone to meet shift-mode hold at FF
+at the outer partitions' boundary captures. Synthesis and repair may not use
+these cells (``*xp*`` in the dont-use list), so only the RTL places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture tap
+     - Input capacitance (fF)
+     - Delay at FF (ps)
+     - Delay at SS (ps)
+   * - INVx1, before
+     - 0.68
+     - 7 to 22
+     - 14 to 47
+   * - HB1xp67 and HB3xp67
+     - 0.34
+     - 44 to 66
+     - 108 to 151
+
+The delays are the kit's Liberty tables into 1 to 5 fF with an input slew
+of 10 to 30 ps, the fast edge at FF and the slow edge at SS. The tap adds at
+least 37 ps at FF over the inverter at every point of that range. The
+captures have about 490 ps of setup slack, which covers the up to 104 ps it
+adds at SS. The measured figures are in ``runs/``.
 
 One lane of each kind (plain, shifted, spare) is timed at the first
 placement, before the floorplan is fixed.
@@ -690,13 +763,47 @@ SS and FF.
 Power and IR drop
 -----------------
 
-The power virus is a test run on all 16 channels with PRBS31 launched on both
-sides of all lanes, bins of two steps and a few failing lanes, at 1.125 GHz.
+The power virus is the testbench run ``workload``, a lane test on all 16
+channels at 1.125 GHz with PRBS31 launched on both sides of all 1,536 lanes,
+bins of two steps and four failing lanes. Sign-off's power check measures it
+from ``virus_start_ns`` to ``virus_end_ns``, two figures that the testbench
+prints. The window opens once every channel has launched its first pattern
+words in sequence and closes 2,000 cycles later, so it holds only steady
+state.
+
+In that window sign-off's activity output of ``lane_quad`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Toggles a cycle
+   * - lane outputs ``tsv_tx`` and ``phy_tx``, lane inputs
+     - 0.50, the rate of PRBS31
+   * - compare capture registers
+     - 0.50
+   * - fail flags and counters
+     - 0, since they are set or saturated before the window
+   * - SRAM clock
+     - 2 (every cycle)
+   * - SRAM write enable, address
+     - 1.0 and 0.25, a read and a write of each bin
+   * - register clock pins, mean
+     - 1.65 (82% of the registers clocked)
+
+No mission or test state draws more. Mission mode passes the lanes through
+with the pattern generators, comparators and bitmaps stopped and their clock
+gates closed. A lane cannot toggle faster than every cycle, and PRBS31 already
+switches each lane with even odds in every cycle on both sides at once. Memory
+BIST and wrapper access reach at most 18 SRAMs and the boundary register, with
+the lanes static or on ``wrck``. ``runs/power_virus.rst`` shows how you
+measure their windows on the same netlist.
+
 A lane_quad was estimated at about 26 mW before synthesis. Sign-off's power
-analysis of the routed partition at the workload gives 40.2 mW for its cells
-(2.1 W/mm2 of its die), and its four SRAMs add 9.6 mW. Every percentage of
-drop below is of the 0.7 V supply of the typical corner, at which sign-off
-analyses power.
+analysis of the routed partition at the workload gives 27.0 mW for its cells
+(1.4 W/mm2 of its die) and 12.7 mW for its four SRAMs as their Liberty gives
+them, 39.7 mW in all. Every percentage of drop below is of the 0.7 V supply of
+the typical corner, at which sign-off analyses power.
 
 Static IR drop must stay within 3% per rail at 1.25 times that power, flat.
 Because the drops of the levels add, the 3% is shared out between them. Static
@@ -724,15 +831,26 @@ tall gives each rail only one bump per 5,080 um2 (48 x 105.8 um).
      - 3.0%
      - 2.4%
 
-The IR analysis counts each 256x128 SRAM at 2.4 mW, the 256x64 at 1.2 mW and
-the 2048x39 at 2.0 mW, on top of the little that its Liberty gives.
+For IR, each 256x128 SRAM draws 2.4 mW, the 256x64 1.2 mW and the 2048x39
+2.0 mW. Their Liberty is no small addition to these figures: at the workload it
+gives each SRAM 3.15 to 3.2 mW, nearly all of it the clock pin's 2.7 pJ a
+cycle. Sign-off's ``power.macro_mw`` only adds to that, so it would count a
+256x128 at 5.6 mW, and it takes no figure below the Liberty's. Sign-off
+therefore counts each SRAM at its Liberty power alone, which is above its
+figure. The project's flat IR script checks, SRAM by SRAM, that no SRAM was
+counted below its figure, so that its result bounds the drop with every SRAM
+at its figure.
 
 A lane_quad routes M1 to M6 and brings its grid out to M6 pins. base_dft drops
 M7 straps onto those pins and carries an M8 and M9 mesh from bumps on a 48 um
-checkerboard of VDD and VSS. The M8 and M9 straps are as wide and dense as
+checkerboard of VDD and VSS. Over the channels and the spine the M7 straps come
+as a VDD and a VSS strap in every 5.4 um. Over a partition, where the top
+routes no signal, they come in every 1.8 um, with a via array at each crossing
+with the partition's M6 pins and with M8. The M8 and M9 straps are as wide and dense as
 their rules allow, and the sources of the IR analysis are the points on the M9
 straps under each bump. The top grid is analysed early, at its floorplan with
-estimated partition currents, to check the share before routing. Hot spots are
+the partitions' power from their own sign-off run (or the estimate before
+there is one), to check the share before routing. Hot spots are
 expected at the comparators, where 384 comparators and counters per partition
 switch in each cycle. They are cleared with added straps, vias and spread clock
 buffers, with all modes kept closed, and each level's worst drop is recorded
