@@ -33,6 +33,21 @@ foreach group $lane_groups {
         lappend lane_nets [sta::find_net [$output getName]]
     }
 }
+# The capture branch's hold buffer behind each input's tap is kept as well: repair would take it
+# out as a buffer that setup does not need, and the boundary captures then miss hold at the top
+set taps 0
+set delays 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match *.u_path.g_input*.u_tap $name]} { incr taps }
+    if {[string match *.u_path.g_input*.u_delay $name]} {
+        lappend lane_cells [sta::find_instance $name]
+        incr delays
+    }
+}
+if {$taps == 0 || $delays != $taps} {
+    error "lanes: found $delays capture hold buffers behind $taps input taps"
+}
 set_dont_touch [concat $lane_cells $lane_nets]
 
 # Route the long lane nets first, on their layers and straight: each within 2 um of the span of
@@ -44,7 +59,7 @@ foreach net $long_nets {
     set length [format %.1f [expr {double([$span dx] + [$span dy]) / $dbu + 2.0}]]
     hook_net_route [sta::find_net [$net getName]] $lane_long_layers $length
 }
-stage_log "kept [llength $lane_cells] lane cells and [llength $lane_nets] lane nets, [llength $long_nets] of them on $lane_long_layers"
+stage_log "kept [llength $lane_cells] lane cells ($delays capture hold buffers) and [llength $lane_nets] lane nets, [llength $long_nets] of them on $lane_long_layers"
 
 # Put a buffer on every other port that switches, but for the clocks, whose trees start at their pins
 buffer_ports -inputs -outputs
