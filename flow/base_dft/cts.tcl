@@ -58,6 +58,43 @@ foreach port {core_clk wrck} {
 }
 stage_log "$far_sinks registers far from their leaf driver buffered"
 
+# Hang each partition's clock pins one buffer nearer the root
+# The tree balances a partition's pins against the least clock-tree latency of its view, and on
+# the partition views before this change the partition's registers came about 30 ps after the
+# spine's mean arrival at SS, which cost the registered lane outputs' setup in test runs
+# (-11.6 ps) and the lane inputs' hold at the boundary captures in shift mode. At the tree's
+# estimate this takes the partitions' registers about 14 ps earlier on core_clk and 4 ps on wrck.
+# The partitions are listed first, since a buffer taken out below is gone from the block's list.
+set quads {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $quad_master} { lappend quads $inst }
+}
+if {[llength $quads] != 4} { error "cts: found [llength $quads] partitions, expected 4" }
+set raised 0
+foreach inst $quads {
+    foreach pin {core_clk wrck} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is not driven by a clock buffer"
+        }
+        set buffer [$driver getInst]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm A] getNet]
+        # Take out a buffer that drove the pin alone
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        incr raised
+    }
+}
+stage_log "$raised partition clock pins hung one buffer nearer the root"
+
 # Repair setup in wrapper access first
 # The layout constraints hold the boundary drive off, as in mission mode, so the path from each
 # reset through the drive and the partitions to the lanes is timed in wrapper access alone. The
