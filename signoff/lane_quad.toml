@@ -37,28 +37,28 @@ sdc = ["constraints/lane_quad/shift.sdc"]
 [[timing.port]]
 name = "tsv_rx*"
 modes = ["mission", "lanetest", "wrapper"]
-input_ns = [0.0, 0.372]
+input_ns = [0.0, 0.366]
 driver = "INVx4_ASAP7_75t_SL"
 load_ff = 4.0
 
 [[timing.port]]
 name = "phy_rx*"
 modes = ["mission", "lanetest", "wrapper"]
-input_ns = [0.0, 0.417]
+input_ns = [0.0, 0.411]
 driver = "INVx4_ASAP7_75t_SL"
 load_ff = 4.0
 
 [[timing.port]]
 name = "tsv_*"
 modes = ["mission", "lanetest", "wrapper"]
-output_ns = [0.0, 0.368]
+output_ns = [0.0, 0.371]
 driver = "INVx4_ASAP7_75t_SL"
 load_ff = 4.0
 
 [[timing.port]]
 name = "phy_*"
 modes = ["mission", "lanetest", "wrapper"]
-output_ns = [0.0, 0.413]
+output_ns = [0.0, 0.416]
 driver = "INVx4_ASAP7_75t_SL"
 load_ff = 4.0
 
