@@ -10,7 +10,9 @@ planned names a run that does not exist yet. Whether each run passes today
 stands in the README and in ``signoff/pending``. The change in row S7
 turned the plan's floorplan around, so it was reviewed the same way, from the
 requirements and the specification alone, and rows S8 to S13 are that
-review's findings.
+review's findings. Rows C1 to C5 are the findings of the first sign-off runs
+of both levels (``lane_quad-signoff-5`` and ``base_dft-signoff-4``), worked
+through the same way.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ review's findings.
      - Repair by shifting one place toward the spare, so each output picks
        one of two neighbours. A fixed lane gate (NOR2, NOR3 and an inverter,
        placed by its output pin) with the test term precomputed, and an even
-       number of inversions. The partition's share is 79 ps of the 109 ps.
+       number of inversions. The partition's share is 82 ps of the 109 ps (row C2).
      - Placed timing of a plain, a shifted and a spare lane in mission mode at
        SS at the first placement, sign-off port budgets at both levels, and
        ``test=mission`` for repaired pass-through in both directions on every lane position; ``runs/lane_quad_lane_path.rst``
@@ -198,13 +200,11 @@ review's findings.
        pin of them can be reached. The 2048x39 (166.6 um) cannot stand in a
        die 105.8 um high.
      - serious
-     - The 256x64 and the fuse array stand upright. The 2048x39 is reached
-       through widened run-time pins, whose patches break the kit's M4
-       rules at its 92 pins. Stubs drawn outside it passed routing and LVS
-       but broke the extraction of 35 nets. Open: it needs a memory whose
-       pins can be entered when turned, or a taller die.
-     - The top's sign-off routing and LVS checks (runs
-       ``runs/base_dft_spine_macros.rst`` and ``runs/base_dft_signoff.rst``)
+     - The 256x64 and the fuse array stand upright. The 2048x39 stays
+       turned and is reached on the kit's own LEF through a stub via of the
+       design's own at each pin, written as the net's routed wire (row C5).
+     - The top's sign-off routing, LVS and parasitics checks
+       (``runs/base_dft_fail_log_access.rst``)
    * - **S10** (review of S7) The SRAMs' y position puts their pin centres
        9 nm off the M4 tracks.
      - moderate
@@ -230,3 +230,58 @@ review's findings.
      - The spec uses 48 x 105.8 um per bump and the partition power from
        sign-off's analysis.
      - Sign-off IR of both levels and ``make check-ir``
+   * - **C1** The layout tool took the port budgets' reference pin early at an
+       output's capture and late at an input's launch, where sign-off takes it
+       late at both. The lanes read 35 ps worse in every stage than at
+       sign-off, and the flat check read the top's lanes 45 to 52 ps worse.
+     - serious
+     - The flow and the flat check move each output's setup budget by the
+       reference pin's spread, measured again with every new set of
+       parasitics. On one database the lanes now read within 1.1 ps of
+       sign-off.
+     - ``runs/timer_correlation.rst``; ``make check-timing`` on the release
+       databases
+   * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split
+       left 30 ps, and the split itself assumed 17 ps for the locked driver
+       that the top times at 3.8 ps, so the top missed 109 ps port to port by
+       10 ps while the partition missed its 79 ps share.
+     - serious
+     - An INVx4 at every top lane port, complemented lanes at the partition
+       pins (boundary capture and drive invert, the pass-through does not),
+       and the split derived from the top's measured port cells: 82 ps for
+       the partition. The join takes the later term on its faster pin in the
+       netlist, and the lane ECO runs as a stage of the flow.
+     - Assertions in ``base_dft`` on every partition lane pin in every bench
+       run; sign-off timing of both levels (``README.rst``, status)
+   * - **C3** Wrapper mode timed the repair pins against ``wrck`` although
+       their sender and the DRAM dies' capture run on ``core_clk``, and the
+       lanes' held-word bound paid the offset between two asynchronous trees.
+       One register hung 46 um from its leaf buffer (66 ps of clock slew).
+       Shift-mode hold missed by 20 ps at the partitions' boundary captures.
+     - serious
+     - Repair pins on ``core_clk`` in every mode but shift at both levels.
+       The held-word bound counts from each tree's own mean arrival. A clock
+       buffer of its own for a register over 30 um from its leaf buffer.
+       Shift-mode hold: placement keeps the capture branch's HB3xp67 hold
+       buffer behind each lane input's tap (repair had taken all 768 out),
+       and the top hangs each partition's clock pins one buffer nearer the
+       root.
+     - ``runs/base_dft_modes.rst``; sign-off timing and clocks of the top
+       (``runs/release.rst``)
+   * - **C4** ``power.macro_mw`` added each SRAM's figure to its view's own
+       power, so each 256x128 counted at 5.6 mW, and the top's grid dropped
+       2.28% at the partitions' M6 pins against 1.8%.
+     - serious
+     - No ``macro_mw``: each SRAM counts at its view's power, which is above
+       its figure, and the flat IR script refuses a level where one counts
+       below it. M7 straps every 1.8 um over each partition with full via
+       arrays.
+     - ``runs/base_dft_ir.rst``; sign-off IR of both levels; ``make check-ir``
+   * - **C5** The turned fail log was reached over widened run-time copies of
+       the kit's pins (372 M4 markers), and the earlier stubs were patches,
+       which extraction drops.
+     - serious
+     - The kit's own LEF, and a stub via of the design's own written as each
+       net's routed wire, with the SRAM on the M4 tracks.
+     - ``runs/base_dft_fail_log_access.rst``; sign-off routing, LVS and
+       parasitics of the top

@@ -529,7 +529,9 @@ one small input. The tap is two hold buffers in series (HB1xp67 then
 HB3xp67, RVT). It does not invert, because the pin carries the complemented
 lane, and it delays the capture branch alone to meet shift-mode hold at FF
 at the outer partitions' boundary captures. Synthesis and repair may not use
-these cells (``*xp*`` in the dont-use list), so only the RTL places them.
+these cells (``*xp*`` in the dont-use list), so only the RTL places them,
+and placement keeps both through repair, which would otherwise take the
+HB3xp67 out as a buffer that setup does not need.
 
 .. list-table::
    :header-rows: 1
@@ -755,10 +757,18 @@ Clock tree and skew
 
 Skew is at most 80 ps inside a partition and 100 ps through the hierarchy.
 The top's tree is balanced to the partitions' registers, not to their clock
-pins, using the clock latency in each partition's timing view. The top's own
-registers then land within 100 ps of the partition registers that they talk
-to. Skew through the hierarchy is judged flat by the project's skew script at
-SS and FF.
+pins, using the clock latency in each partition's timing view. The tree
+builder balances a partition's pins against the least latency of its view, and
+so left the partitions' registers about 30 ps after the spine's at SS, so the
+top then hangs each partition's clock pins one buffer nearer the root. On the
+release layout the layout tool reads, at SS, the partitions' core_clk
+registers at 443 to 491 ps against the spine's 470 to 523 ps, and their wrck
+registers at 504 to 527 ps against the spine's 549 to 552 ps. The partitions'
+wrck registers thus sample about 35 ps before the spine's mean arrival, which
+costs the lane inputs' held-word bound (``signoff/pending``). The top's own
+registers land within 100 ps of the partition registers that they talk to.
+Skew through the hierarchy is judged flat by the project's skew script at SS
+and FF.
 
 Power and IR drop
 -----------------

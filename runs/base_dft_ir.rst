@@ -130,6 +130,11 @@ nothing fails any more.
      - 1.17% (8.21 mV)
      - ``u_quad1`` M6 pins (342.1, 52.9)
      - ``ir_so_top1``
+   * - The same grid on the release layout, 39.9 mW
+     - 1.05% (7.36 mV)
+     - 1.17% (8.19 mV)
+     - ``u_quad1`` M6 pins (342.1, 52.9 and 53.3)
+     - ``base_dft-signoff-5`` (``runs/release.rst``)
 
 The two floorplan rows were solved by the same solver that sign-off runs, on
 the floorplan's DEF with only the partitions drawing current. They show the

@@ -51,6 +51,12 @@ power.
 Results
 -------
 
+Measured on the release layouts (``runs/release.rst``), each window with
+``--only power`` and its own output folder, and the workload by the whole
+runs ``lane_quad-signoff-6`` and ``base_dft-signoff-5``. The top's figure is
+its own cells and SRAMs; the partitions count there only as their timing
+views' power, which is none, and their own runs give theirs.
+
 .. list-table::
    :header-rows: 1
 
@@ -58,15 +64,30 @@ Results
      - Power
      - Output folder
    * - lane_quad, workload
-     - 39.7 mW (cells 27.0 mW, four SRAMs 12.7 mW as their Liberty gives
-       them)
-     - ``ir_so_quad1``
+     - 39.9 mW (four SRAMs 12.7 mW as their Liberty gives them)
+     - ``build/signoff/lane_quad``
    * - lane_quad, memory test
-     - not run
-     -
+     - 18.9 mW
+     - ``so_quad_bist``
    * - lane_quad, wrapper access
-     - not run
-     -
+     - 1.07 mW
+     - ``so_quad_wrapper``
+   * - base_dft, workload
+     - 15.3 mW
+     - ``build/signoff/base_dft``
+   * - base_dft, memory test
+     - 9.97 mW
+     - ``so_top_bist``
+   * - base_dft, wrapper access
+     - 0.45 mW
+     - ``so_top_wrapper``
+
+The workload draws more than either other window at both levels. The
+memory test runs all 18 SRAMs but leaves the lanes and comparators idle,
+and the wrapper window shifts the boundary register on ``wrck`` at 100 MHz
+with ``core_clk`` held low by the testbench, so it leaves out the core's
+idle clock power; the top's memory-test figure holds its two SRAMs and the
+BIST engine, which the workload does not run.
 
 At 1.25 times the workload
 --------------------------
@@ -130,7 +151,6 @@ draws each partition's current:
 At 6.3 ohm a cut the via arrays under a pad take 0.14 mV at 58.9 mA. Current
 density was not checked.
 
-Only the workload was measured. The memory test and wrapper access windows
-are set up and their figures checked in simulation, but their power runs were
-not made, so the claim that no other bench run gives more power rests on the
-activity argument of the specification until they are.
+The per-level drops and bump currents above come from the trial runs named
+there, on the grid and partition power that the release layout keeps; the
+release run's own drops are in ``runs/release.rst``.

@@ -36,3 +36,12 @@ lane_quad-signoff-5,2026-12-21,1b6b5ed,whole sign-off of route-6 (OPEN: slack on
 base_dft-signoff-4,2026-12-21,f6265ec,whole sign-off of final-5 (FAIL: crossings routing ir clocks; slack and levels open),-133.6,-12410,-20.0,,0,114306
 lane_quad-eco-1,2026-12-21,working tree,eco and final on a copy of route-3 (join pins and cleared M5 tracks; GDS not written),-40.4,-26754,5.0,,0,19132
 lane_quad-signoff-eco-1,2026-12-21,working tree,sign-off timing of eco-1 (slack open; electrical and clocks pass),-2.9,-129.2,8.5,,,19132
+lane_quad-route-7,2026-12-21,5e64b1b,final (routed; lane ECO; GDS and views; built by make quad-handoff),-0.1,-0.1,6.2,0,0,19132
+lane_quad-timing-7,2026-12-21,5e64b1b,sign-off slack and electrical of route-7 (slack open: one lane output at -0.6 ps; electrical passed),-0.6,-0.6,9.3,,,19132
+base_dft-route-7,2026-12-21,006076b,global route on route-7 views without the partition clock pins raised (stopped: setup -25.9 ps on a memory-test path into the fail log),-25.9,-202.9,-1.3,0,,114306
+base_dft-final-6,2026-12-21,working tree on 006076b (the flow of 779a509),final on route-7 views (partition clock pins raised),-6.4,-15.6,-1.5,0,0,114306
+base_dft-timing-6,2026-12-21,working tree on 006076b (the flow of 779a509),sign-off slack and electrical of final-6 (slack open: four lane inputs' held-word bound at -6.2 ps; electrical passed),-6.2,-14.3,8.3,,,114306
+base_dft-final-7,2026-12-21,779a509,final and GDS in the release run (make signoff; final DEF equal to final-6),-6.4,-15.6,-1.5,0,0,114306
+lane_quad-signoff-6,2026-12-21,779a509,whole sign-off of route-7 in the release run (FAIL: sdc on the configuration's old lane budgets; slack open),-0.6,-0.6,9.3,,0,19132
+lane_quad-signoff-7,2026-12-21,37b2b4c,whole sign-off of route-7 again with the constraints' lane budgets,-0.6,-0.6,9.3,,0,19132
+base_dft-signoff-5,2026-12-21,9602dd9,whole sign-off of final-7 in the release run,-6.2,-14.3,8.3,,0,114306
