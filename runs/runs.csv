@@ -43,5 +43,5 @@ base_dft-final-6,2026-12-21,working tree on 006076b (the flow of 779a509),final 
 base_dft-timing-6,2026-12-21,working tree on 006076b (the flow of 779a509),sign-off slack and electrical of final-6 (slack open: four lane inputs' held-word bound at -6.2 ps; electrical passed),-6.2,-14.3,8.3,,,114306
 base_dft-final-7,2026-12-21,779a509,final and GDS in the release run (make signoff; final DEF equal to final-6),-6.4,-15.6,-1.5,0,0,114306
 lane_quad-signoff-6,2026-12-21,779a509,whole sign-off of route-7 in the release run (FAIL: sdc on the configuration's old lane budgets; slack open),-0.6,-0.6,9.3,,0,19132
-lane_quad-signoff-7,2026-12-21,37b2b4c,whole sign-off of route-7 again with the constraints' lane budgets,-0.6,-0.6,9.3,,0,19132
+lane_quad-signoff-7,2026-12-21,37b2b4c,whole sign-off of route-7 again with the constraints' lane budgets (OPEN: slack alone),-0.6,-0.6,9.3,,0,19132
 base_dft-signoff-5,2026-12-21,9602dd9,whole sign-off of final-7 in the release run,-6.2,-14.3,8.3,,0,114306

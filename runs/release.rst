@@ -1,0 +1,201 @@
+Release 1.0 sign-off run
+========================
+
+What was run
+------------
+
+``make signoff`` ran in a clean checkout with an empty build folder. It
+rebuilt both levels from their sources (``make handoff``), ran the sign-off
+command whole on each level with ``--record``, then the project's own checks
+and the netlist simulations. The build folder was filled in two calls of
+make in the same checkout, whose commits differ only in files that no stage
+of the flow reads:
+
+* The partition's synthesis and floorplan ran at ``ce449f5``, and its
+  placement through its hand-off views at ``5e64b1b``, which changed only the
+  placement script (``make quad-handoff``, run ``lane_quad-route-7``).
+* ``make signoff`` started at ``779a509``, which adds the top's clock-tree
+  change and ``--record``, and found the partition up to date. It rebuilt the
+  top (run ``base_dft-final-7``) and ran the partition's sign-off
+  (``lane_quad-signoff-6``).
+* Before the top's sign-off started, the checkout moved to ``9602dd9``
+  (the pending list alone), and while it ran to ``37b2b4c`` (the partition's
+  sign-off configuration alone, see below).
+
+The top's final DEF of this run is byte for byte that of the trial run
+``base_dft-final-6`` made from the same files.
+
+Partition: two whole runs on one database
+-----------------------------------------
+
+``lane_quad-signoff-6`` (configuration of ``779a509``)::
+
+   SIGNOFF FAIL lane_quad (not signed off): 26 passed; failed: sdc; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``sdc`` check failed on every lane input: the sign-off configuration
+still held the lane budgets of the old 79 ps split (372 and 417 ps in, 368
+and 413 ps out) after the constraints had moved to the 82 ps split derived
+from the top's INVx4 port cells (366 and 411 ps in, 371 and 416 ps out,
+``constraints/lane_quad/lane_quad.sdc``). Commit ``37b2b4c`` gives the
+configuration the constraints' budgets, and ``lane_quad-signoff-7`` ran the
+whole command again on the same database with ``--record``
+(``build/signoff/lane_quad_2``)::
+
+   SIGNOFF OPEN lane_quad (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of the second run equals the first's (slack, power, drop, skew,
+mutants); the table gives them once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - ``lane_quad-signoff-6`` and ``-7``
+   * - worst setup
+     - -0.6 ps, one lane output: ``phy_rx[290]`` to ``tsv_tx[291]``, the
+       neighbour's term across channel 3's outer strip
+   * - worst hold, FF
+     - +9.3 ps
+   * - power at the workload
+     - 39.9 mW (four SRAMs 12.7 mW as their Liberty gives them)
+   * - worst static drop at the workload
+     - 0.409%, 2.86 mV (limit 0.6%)
+   * - clock skew, latency, slew
+     - 39.5 ps, 248 ps, 49.3 ps
+   * - coverage, lines and branches
+     - 100% and 99.6%
+   * - mutants caught, all and control
+     - 96.7% and 85% (limits 85% and 70%)
+   * - DRC beyond the stock markers, router markers
+     - 0, 0 (the deck ran on 40 of 198 windows)
+   * - cells: synthesized, placed logic
+     - 48,170 and 56,761
+
+The worst lane, from sign-off's report::
+
+   0.4110    0.6775 ^ input external delay
+   0.0056    0.6831 ^ phy_rx[290] (in)
+   0.0074    0.6905 v u_channel_3.u_path.g_input[2].u_phy.u_port/Y (INVx8_ASAP7_75t_SL)
+   0.0275    0.7180 ^ u_channel_3.u_path.g_gate[0].g_place[3].g_tsv_later.u_tsv.u_neighbour/Y (NOR2x2_ASAP7_75t_SL)
+   0.0204    0.7384 v u_channel_3.u_path.g_gate[0].g_place[3].g_tsv_later.u_tsv.u_join/Y (NOR3x2_ASAP7_75t_SL)
+   0.0150    0.7534 ^ u_channel_3.u_path.g_gate[0].g_place[3].g_tsv_later.u_tsv.u_port/Y (INVx6_ASAP7_75t_SL)
+   0.0067    0.7601 ^ tsv_tx[291] (out)
+            -0.0006   slack (VIOLATED)
+
+The pin lies at x = 188.3 um, east of channel 3's SRAM, where the lane ECO
+clears no M5 tracks (``flow/lane_quad/eco.tcl``); the crossing wire sets
+most of the neighbour NOR2's 27.5 ps.
+
+Mutants that survived, listed and not yet answered by a better test:
+
+* 11 (all): ``rtl/quad/lane_link.sv`` line 281, bit 1 of the reset value of
+  ``u_link.stop_left_q`` inverted.
+* 98 and 105 (control): ``rtl/quad/lane_path.sv`` line 90,
+  ``pattern_word[j - 1]`` stuck at 0 in the shifted pattern term of
+  ``tsv_test``: no bench run checks a shifted test pattern on those two lane
+  positions.
+* 104 (control): ``rtl/quad/lane_channel.sv`` line 317, ``read_only`` stuck
+  at 0 in ``write_refused``.
+
+Top
+---
+
+``base_dft-signoff-5``::
+
+   (the run had not ended when this was written)
+
+Passed when this was written: lock, size, structure, design, placement,
+rtl, crossings, equiv, lvs, power (15.3 mW of the top's own cells and SRAMs),
+bench, grid, parasitics, corners, electrical, coverage (9 of 9), ir (1.05%
+on VDD, 7.36 mV, and 1.17% on VSS, 8.19 mV, at ``u_quad1``'s M6 pins at
+(342.1, 52.9), against 1.8%), routing, macros and gatesim. Slack is open on
+the held-word bound below; every other setup and hold path of the four
+modes meets, with +8.3 ps of hold at FF.
+
+The held-word bound on the four lane inputs, from sign-off's mission report::
+
+   0.4000    0.9016 ^ input external delay
+   0.0043    0.9059 ^ phy_rx[450] (in)
+   0.0087    0.9146 v u_ports1.g_lane[66].u_phy_rx/Y (INVx4_ASAP7_75t_SL)
+   0.0005    0.9150 v u_quad1/phy_rx[66] (lane_quad)
+             0.8129  max_delay (889 ps less the 76 ps by which the wrck mean arrival trails core_clk's)
+             1.0760  u_quad1/wrck (lane_quad), 263 ps after the wrck edge
+            -0.1421  library setup time (the partition's view)
+            -0.0062  slack (VIOLATED)
+
+Inside the partition that lane's capture branch runs through its tap, its
+hold buffer, then a BUFx2 that repair hung on the capture net at 165 ps of
+slew, and an OA222 at 103 ps: 286 ps from the pin to the boundary register,
+where the partition's own run reads 74.5 ps of slack against its own clock
+tree. At the top the partitions' wrck registers sample about 35 ps before
+the spine's mean arrival, which the bound counts from. A BUFx4f of its own
+behind each capture hold buffer was tried at placement; the placement's own
+chain check then found chain 7 cut behind a lockup latch, the cause was not
+found in this release, and the change was not kept.
+
+SRAM power for IR
+-----------------
+
+Each SRAM as sign-off's power check counted it at the workload, from
+``power/instances.tsv`` of each level's run, against its figure in the
+specification. Sign-off counts an SRAM at what its Liberty gives (no
+``power.macro_mw``), and the command can add to that but not count below it,
+so every SRAM counts above its figure and the drops are bounds; the flat IR
+script checks this and refuses a level where one counts below its figure
+(``signoff/pending``, ``sram_power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Counted (mW)
+     - Figure (mW)
+   * - ``u_channel_0.u_bitmap.u_sram.u_mem`` (256x128), in each partition
+     - 3.169
+     - 2.4
+   * - ``u_channel_1.u_bitmap.u_sram.u_mem`` (256x128)
+     - 3.169
+     - 2.4
+   * - ``u_channel_2.u_bitmap.u_sram.u_mem`` (256x128)
+     - 3.169
+     - 2.4
+   * - ``u_channel_3.u_bitmap.u_sram.u_mem`` (256x128)
+     - 3.198
+     - 2.4
+   * - ``u_fail_log.u_log_memory.u_mem`` (2048x39), top
+     - 3.155
+     - 2.0
+   * - ``u_spare_allocator.u_image_memory.u_mem`` (256x64), top
+     - 3.155
+     - 1.2
+
+The four partitions are copies of one layout and one power analysis, so the
+16 SRAMs of the partitions count at the four figures above, each once in
+every copy.
+
+The project's checks
+--------------------
+
+Not run yet when this was written.
+
+Power windows
+-------------
+
+Each window was measured with ``signoff run ... --only power`` on the same
+netlists, with its own output folder (``runs/power_virus.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload (power virus)
+     - Memory test
+     - Wrapper access
+   * - lane_quad
+     - 39.9 mW
+     - 18.9 mW
+     - 1.07 mW
+   * - base_dft, its own cells and SRAMs
+     - 15.3 mW
+     - 9.97 mW
+     - 0.45 mW
