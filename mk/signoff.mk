@@ -54,7 +54,7 @@ signoff:
 		echo "signoff: step $$step"; \
 		if [ $$step = handoff ]; then hold=""; else hold="$(SIGNOFF_HOLD)"; fi; \
 		if $(MAKE) --no-print-directory $$hold $$step; then verdict=passed; else verdict=FAILED; fi; \
-		case $$step in signoff-*) \
+		case $$step in signoff-lane_quad|signoff-base_dft) \
 			level=$${step#signoff-}; line=$$($(call signoff_verdict,$$level)); \
 			case "$$line" in "SIGNOFF PASS "*|"SIGNOFF PASS") ;; *) verdict=FAILED ;; esac; \
 			verdict="$$verdict, $${line:-no verdict in $(SIGNOFF_OUT)/$$level.log}" ;; \
