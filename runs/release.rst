@@ -102,15 +102,62 @@ Top
 
 ``base_dft-signoff-5``::
 
-   (the run had not ended when this was written)
+   SIGNOFF FAIL base_dft (not signed off): 26 passed; failed: drc; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-Passed when this was written: lock, size, structure, design, placement,
-rtl, crossings, equiv, lvs, power (15.3 mW of the top's own cells and SRAMs),
-bench, grid, parasitics, corners, electrical, coverage (9 of 9), ir (1.05%
-on VDD, 7.36 mV, and 1.17% on VSS, 8.19 mV, at ``u_quad1``'s M6 pins at
-(342.1, 52.9), against 1.8%), routing, macros and gatesim. Slack is open on
-the held-word bound below; every other setup and hold path of the four
-modes meets, with +8.3 ps of hold at FF.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open: the held-word bound below (-6.2 ps, 4 of 6,792 endpoints);
+       every other setup and hold path of the four modes meets, hold by
+       +8.3 ps at FF, and every lane meets 109 ps port to port
+   * - drc
+     - fail: 76 markers of M4.W.5 (minimum horizontal width of M4, 44 nm)
+       at the turned fail log's stub vias, in the 242 of 1,210 windows that
+       the deck drew
+   * - levels
+     - open: it read the partition's first report (``lane_quad-signoff-6``,
+       FAIL on sdc); the second reads OPEN
+   * - ir
+     - pass: 1.05% on VDD (7.36 mV) and 1.17% on VSS (8.19 mV) at
+       ``u_quad1``'s M6 pins, (342.1, 52.9), against 1.8%
+   * - power
+     - pass: 174.7 mW with the four partitions at their own runs' power, of
+       which the top's own cells and SRAMs 15.3 mW
+   * - clocks
+     - pass: skew 57.8 ps, slew 45.2 ps (the 66 ps pin of
+       ``base_dft-signoff-4`` is gone)
+   * - routing, lvs, parasitics
+     - pass, the fail log reached on the kit's own LEF
+   * - coverage, mutants
+     - pass: lines and branches 100% and 100%; mutants 96.7% of all and 80%
+       in control
+   * - everything else
+     - pass: lock, size, structure, design, placement, rtl, crossings,
+       equiv, bench, grid, corners, electrical, macros, gatesim, exceptions,
+       constrained, sdc, goals
+
+The top's outline is 1,092.2 x 105.84 um, 115,599 um2, within the goal of
+115,600 um2.
+
+Mutants that survived at the top, listed and not yet answered by a better
+test: 28 (all; ``rtl/common/reset_sync.sv`` line 25, ``test_mode`` stuck at 0
+in the bypass of ``u_quad2.u_core_reset_sync``), 95 (``rtl/quad/lane_path.sv``
+line 90, the shifted pattern term again), 97 (``rtl/top/command_engine.sv``
+line 195, ``take`` inverted), 99 (``rtl/common/reset_sync.sv`` line 14,
+``sync_stage1`` stuck at 1) and 100 (``rtl/quad/lane_bitmap.sv`` line 98,
+the clear of ``partial_q`` on a load).
+
+The drop markers sit on each stub's M4 outside the fail log's edge, which
+runs 24 nm wide the wrong way. A trial on the same files with that M4 44 nm
+wide outside the edge (``base_dft-route-8``) left 427 router markers: the
+layout tool's rules take M4 only as rectangles of the widths in the kit's
+width table (92 each of width table, rectangle only, wrong-way on grid and
+short to the macro's obstruction, and 59 spacing), so the sign-off deck's
+44 nm and the kit's LEF disagree on a wrong-way M4 stub, and the change was
+not kept.
 
 The held-word bound on the four lane inputs, from sign-off's mission report::
 
@@ -176,7 +223,61 @@ every copy.
 The project's checks
 --------------------
 
-Not run yet when this was written.
+``make signoff`` ran the project's checks on the release netlists and
+sign-off's parasitics of both levels after the two sign-off steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-slvt``
+     - pass: 22.8% of 242,226 cells flat (partition 21.5%, the top's own
+       cells 41.5%), against 28%
+   * - ``check-skew``
+     - pass: inside the partition 25.1 ps (core_clk, SS), 22.3 ps (FF),
+       8.9 ps (wrck); flat through the hierarchy 72.0 ps (core_clk, SS),
+       57.4 ps (FF), 43.2 ps (wrck, SS), against 100 ps
+   * - ``check-timing``
+     - fail: setup meets in every mode (mission and lane test +4.1 ps at SS,
+       wrapper +31.3 ps, shift +848 ps; the link hops by 60 ps or more).
+       Hold misses flat: mission -0.6 ps at SS and -2.2 ps at FF, lane test
+       -0.8 and -2.2 ps, wrapper -4.5 and -4.6 ps (lane outputs), shift
+       -2.6 ps at FF; the six sampled lanes read -0.4 to -1.0 ps port to
+       port in the return direction
+   * - ``check-ir``
+     - pass: worst VSS at ``u_quad1``, 8.20 mV at its pins plus 2.86 mV
+       inside, 1.97% at 1.25 times the power; worst VDD at ``u_quad1``,
+       1.75%; against 3%
+   * - ``signoff-netlist-sims``
+     - both simulations passed (``test=bist`` in 14 s, ``test=wrapper`` in
+       6 s, no error lines), but the summary marked the step failed: it
+       looked for a level's verdict line in every step named ``signoff-*``.
+       Commit ``8ee0b7f`` reads it for the two levels alone
+   * - ``quad-scan-sim``, ``top-scan-sim``, ``fourstate``
+     - pass
+
+The summary of the run (16,232 s)::
+
+   signoff:   handoff: passed
+   signoff:   top-sources-check: passed
+   signoff:   signoff-lane_quad: FAILED, SIGNOFF FAIL lane_quad (not signed off): 26 passed; failed: sdc; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff:   signoff-base_dft: FAILED, SIGNOFF FAIL base_dft (not signed off): 26 passed; failed: drc; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff:   check-slvt: passed
+   signoff:   check-skew: passed
+   signoff:   check-timing: FAILED
+   signoff:   check-ir: passed
+   signoff:   signoff-netlist-sims: FAILED, no verdict in build/signoff/netlist-sims.log
+   signoff:   quad-scan-sim: passed
+   signoff:   top-scan-sim: passed
+   signoff:   fourstate: passed
+   signoff: FAIL in signoff-lane_quad signoff-base_dft check-timing signoff-netlist-sims
+
+After the run, the pending list names the top's DRC markers and the flat
+hold misses, so the same layouts with the commits that follow give SIGNOFF
+OPEN for the partition, SIGNOFF OPEN for the top once its level check reads
+the partition's second report, and the netlist step passed; this was not run
+again as one whole ``make signoff``.
 
 Power windows
 -------------

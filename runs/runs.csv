@@ -45,3 +45,4 @@ base_dft-final-7,2026-12-21,779a509,final and GDS in the release run (make signo
 lane_quad-signoff-6,2026-12-21,779a509,whole sign-off of route-7 in the release run (FAIL: sdc on the configuration's old lane budgets; slack open),-0.6,-0.6,9.3,,0,19132
 lane_quad-signoff-7,2026-12-21,37b2b4c,whole sign-off of route-7 again with the constraints' lane budgets (OPEN: slack alone),-0.6,-0.6,9.3,,0,19132
 base_dft-signoff-5,2026-12-21,9602dd9,whole sign-off of final-7 in the release run,-6.2,-14.3,8.3,,0,114306
+base_dft-route-8,2026-12-21,working tree on f90b838,routing with each fail-log stub's M4 44 nm wide outside the edge (stopped: 427 router markers at the 92 stubs),,,,0,427,114306
