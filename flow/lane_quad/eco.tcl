@@ -28,6 +28,58 @@ proc lane_slacks {pins outputs} {
     return $slacks
 }
 
+# Speed up the slow capture branches
+# The top bounds a lane input's held word into the boundary captures from the spine's mean wrck
+# arrival, which the partition's wrck registers lead, so the top reads these ends about 54 ps
+# below the partition's own bound (phy_rx[66]: +47.3 ps here and -6.2 ps at the top on the
+# release layouts). A lane input under the margin here takes the fastest flavour of every free
+# cell after its delay cell on the worst path. The flavours share one layout, so no wire moves.
+# A swap that would leave hold at FF under the hold margin is taken back.
+set capture_margin 60.0
+set capture_hold_margin 10.0
+proc fastest_flavour {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> function flavour]} { return "" }
+    set faster [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+    expr {$faster eq "NULL" ? "" : [$faster getName]}
+}
+proc worst_hold_through {cell} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -through [get_pins -of_objects $cell -filter "direction == output"]] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
+}
+set capture_swaps 0
+set capture_reverts 0
+foreach port [get_ports -quiet {phy_rx[*] tsv_rx[*]}] {
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -through $port -to [get_clocks wrck]] 0]
+    if {$path eq "" || [sta::time_sta_ui [$path slack]] >= $capture_margin} continue
+    set after_delay 0
+    set seen {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set cell [$pin instance]
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || $inst in $seen} continue
+        lappend seen $inst
+        if {[string match *.u_delay [$inst getName]]} { set after_delay 1; continue }
+        if {!$after_delay || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        set master [[$inst getMaster] getName]
+        set faster [fastest_flavour $master]
+        if {$faster eq ""} continue
+        set hold_before [worst_hold_through $cell]
+        replace_cell $cell $faster
+        if {[worst_hold_through $cell] < min($capture_hold_margin, $hold_before)} {
+            replace_cell $cell $master
+            incr capture_reverts
+        } else {
+            incr capture_swaps
+        }
+    }
+}
+stage_log "capture branches: $capture_swaps cells to the fastest flavour, $capture_reverts taken back for hold"
+
 # Collect the lane gates that join a lane with its neighbour
 set groups [lane_groups]
 set gates {}
