@@ -61,6 +61,7 @@ report_parasitic_annotation
 # reach once test_mode is held, and the wrapper port loses its clock latency. The second reading
 # finds the case analysis of the first in force.
 set ::clock_tree_built 1
+set ::reference_hold 1
 source flow/common/reference.tcl
 puts "checks: reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
