@@ -27,6 +27,12 @@ global_route -congestion_report_file $build_dir/route.congestion.rpt -verbose
 # from a mean clock arrival taken before its clocks were propagated.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Give the scan inputs 12 ps of hold more than the rest
+# Their budget counts from the die's mean wrck arrival, which the partitions' registers set and
+# which lies about 11 ps before the spine's own. Flat timing read scan_in[17] into the spine at
+# -2.5 ps where this layout read +14.4 ps, so the exception is set for the repairs alone.
+set_min_delay 12 -from [get_ports scan_in*] -to [get_clocks wrck]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
