@@ -12,10 +12,12 @@ SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Thread shares
-# The function checks run beside the partition's steps on 4 threads each, and the top follows
-# on all 8. The partition's early sign-off needs at least 4, because with fewer it audits the
-# exceptions of one mode at a time. On 8 the top's early sign-off audits three modes at once.
+# The function checks run beside the partition's steps on 4 threads, and the top follows on 8.
+# The partition's early sign-off takes 8, because it audits the exceptions of each mode at SS
+# before that mode's other corners, and on 4 only two of its four audits run at a time. On 8
+# the top's early sign-off audits three modes at once.
 CI_SHARE := 4
+CI_EARLY_SHARE := 8
 CI_TOP_SHARE := 8
 
 # Step: $(call ci_step,NAME,COMMAND,LOG)
@@ -34,7 +36,7 @@ ci:
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 ci-function ci-quad-faults ci-quad-equiv ci-quad-early || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 ci-function ci-quad-early ci-quad-faults ci-quad-equiv || status=1; \
 	$(MAKE) --no-print-directory ci-top || status=1; \
 	seconds=$$(( $$(date +%s) - $$(cat $(CI)/start) )); \
 	if [ $$status = 0 ]; then verdict=passed; else verdict=FAILED; fi; \
@@ -58,7 +60,7 @@ ci-quad-equiv: ci-quad-place
 	@$(call ci_step,lane_quad equivalence after placement,$(MAKE) --no-print-directory quad-equiv THREADS=$(CI_SHARE),$(CI)/quad_equiv.log)
 
 ci-quad-early: ci-quad-place
-	@$(call ci_step,lane_quad early sign-off,$(SIGNOFF) run -j $(CI_SHARE) signoff/lane_quad.toml --early $(QUAD)/place.def --out $(CI)/early_lane_quad,$(CI)/early_lane_quad.log)
+	@$(call ci_step,lane_quad early sign-off,$(SIGNOFF) run -j $(CI_EARLY_SHARE) signoff/lane_quad.toml --early $(QUAD)/place.def --out $(CI)/early_lane_quad,$(CI)/early_lane_quad.log)
 
 # base_dft synthesis and early sign-off
 ci-top:
