@@ -177,3 +177,46 @@ database gives -25.2 ps of hold at SS and -36.8 ps at FF, against -5.4 and
 partitions (``u_quad3/tsv_rx[288]``), the miss that ``base_dft-signoff-4``
 left open, which moved with the new placement and clock trees. The routed
 repair of the final stage undid its one round on them, as it did before.
+
+Why no M4 access to a turned pin passes both rule sets
+-------------------------------------------------------
+
+The release run (``base_dft-signoff-5``) counted 76 markers of M4.W.5 at the
+stubs. The flow's KLayout deck measures every M4 shape across its vertical
+edges (``m4.width(44.nm, projection)`` on edges at 90 degrees), so any M4
+shape narrower than 44 nm in x breaks it, wherever it runs. The kit's pins
+are 24 nm squares, and the fail log has no layout of its own, so the deck
+sees only the design's metal on them. The constraints that any M4 on such a
+pin must then meet are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Source
+     - What it asks of the M4 on a pin
+   * - M4.W.5
+     - the flow's KLayout deck
+     - 44 nm or more in x, over the whole shape the pin belongs to
+   * - width table (0.024, 0.12, 0.216 um)
+     - the kit's technology LEF, read by the router
+     - a wrong-way M4 run 24 or 120 nm wide, never 44
+   * - RECTONLY
+     - the kit's technology LEF
+     - the pin and the design's M4 on it merge into one rectangle
+   * - the macro's M4 obstruction
+     - the kit's macro LEF
+     - no M4 of the design inside the macro but over the pin itself
+
+A rectangle that contains the 24 nm pin and is 120 nm wide runs 48 nm into
+the obstruction on each side. A rectangle that stays within the pin's
+24 nm in x inside the macro is 24 nm wide where the pin is, which M4.W.5
+flags. A wider shape outside the edge only, abutting the pin, merges with it
+into a T, which RECTONLY flags. A via straight down from M5 onto the pin
+needs an M4 pad 11 nm past its 24 nm cut on two sides, which again leaves the
+pin's width or enters the obstruction. So with the kit's LEF and the flow's
+deck as they are, every M4 access to a pin that faces the tracks breaks one
+of the four, and the only way out is a placement in which the pins face
+along the M4 tracks. The fail log is 166.6 um long, and the die is 105.84 um
+high, so it cannot stand upright inside the locked outline. The item stays
+open with the 76 markers of the release layout.

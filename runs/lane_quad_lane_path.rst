@@ -258,3 +258,55 @@ What remains
   ``dd4c738``.
 * Not run: clock tree, routing and sign-off timing. Hold on ideal clocks
   (-5.9 ps) says little.
+
+A wide rule on the slow lanes' crossings
+----------------------------------------
+
+Sign-off's worst lanes on the release layout (``lane_quad-signoff-7``) sit at
+-0.6, +0.3, +0.3, +0.5 and +0.9 ps. Of the 82.6 ps of the worst one,
+``phy_rx[290]`` to ``tsv_tx[291]``, 8.9 ps is the RC delay of the M5 crossing
+from the input's port cell to the neighbour's NOR2 across the partition, and
+the NOR2 sees a 33 ps slew at its end. A wider wire on that run would cut
+both. M5's width table allows 24 or 120 nm, and a wire over 25 nm wide needs
+72 nm of spacing.
+
+The trial gave the 244 lane nets that the lane ECO clears (every lane under
+its 3 ps margin) a rule of 120 nm width and 72 nm spacing on M5, took their
+wires up and routed them again in the ECO stage, without the reserved tracks,
+on a copy of the build with the capture-branch change in. The detailed router
+still had 20,650 violations at its fourth iteration, so the run was stopped
+there. The cleared tracks of the ECO stay the lanes' only routing help.
+
+The structure has no faster cell left: every lane cell is SLVT, the NOR2 and
+NOR3 are the largest of their kind, the lane takes the NOR2's faster pin A,
+and swapping the two pins of ``u_neighbour`` on this lane read 0.27 ps
+against 2.14 ps in a layout-tool session, so pin A stays.
+
+Sizes of the port cells on the worst lane, in a layout-tool session on the
+route-8 database with its own parasitics and the same wires (mission mode,
+SS, slack of ``phy_rx[290]`` to ``tsv_tx[291]`` in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input port cell
+     - Output port cell
+     - Slack
+   * - INVx8 (as built)
+     - INVx6 (as built)
+     - 2.14
+   * - INVx11
+     - INVx6
+     - 0.79
+   * - INVx13
+     - INVx6
+     - -0.75
+   * - INVx8
+     - INVx8
+     - 1.22
+   * - INVx11
+     - INVx8
+     - -0.13
+
+A larger input cell loads the top's INVx4, and a larger output cell loads
+the NOR3, by more than either gains, so the built sizes stay.

@@ -46,3 +46,7 @@ lane_quad-signoff-6,2026-12-21,779a509,whole sign-off of route-7 in the release 
 lane_quad-signoff-7,2026-12-21,37b2b4c,whole sign-off of route-7 again with the constraints' lane budgets (OPEN: slack alone),-0.6,-0.6,9.3,,0,19132
 base_dft-signoff-5,2026-12-21,9602dd9,whole sign-off of final-7 in the release run,-6.2,-14.3,8.3,,0,114306
 base_dft-route-8,2026-12-21,working tree on f90b838,routing with each fail-log stub's M4 44 nm wide outside the edge (stopped: 427 router markers at the 92 stubs),,,,0,427,114306
+lane_quad-route-8,2026-12-21,9a6ceae,lane ECO of route-7 with the capture branches' fastest flavour (one cell to SLVT) and fill,-0.1,-0.1,6.2,,0,19132
+lane_quad-eco-wide,2026-12-21,working tree on 8135f6c,lane ECO of route-8 with a 120 nm M5 rule on the 244 cleared lane nets (stopped: 20650 router violations at the fourth iteration),,,,,,19132
+base_dft-final-8,2026-12-21,9a6ceae,final and GDS on the views of lane_quad-route-8,3.3,0.0,-1.4,0,0,114306
+base_dft-final-9,2026-12-21,78d9e17,final and GDS with the scan inputs' extra hold in the route stage's repairs,3.3,0.0,-1.4,0,0,114306

@@ -89,9 +89,51 @@ The layout tool now reads the lanes 0.8 to 1.1 ps better than sign-off, in the s
 read them 34 to 35 ps worse. The input into a register is unchanged, as it should be. The remaining
 picosecond was not traced further; the setup margin of the repairs (3 ps) covers it.
 
+Hold at the outputs
+-------------------
+
+The flat timing check took the same reference the other way round for hold:
+the launch at an input from the early arrival at the reference pin and the
+capture at an output from the late one, where sign-off counts one arrival. On
+the release netlists it read the lane pass-through's hold at -4.6 ps in
+wrapper mode and -2.2 ps in mission mode at FF, where sign-off read both
+levels met. The check now moves each output's hold budget by the spread that
+its reference pin has at FF (``reference_hold`` in
+``flow/common/reference.tcl``, set by ``scripts/linked_design.tcl``). The
+flow's repairs keep the hold budgets as written, which leaves them the more
+pessimistic.
+
+The partition's release lanes, in ps, against ``lane_quad-signoff-7``. The
+first column is a session of the layout tool on the final database with the
+flow's parasitics and the budgets as written. The second is the check's own
+script (``scripts/linked_design.tcl`` with ``CHECK_DESIGN=lane_quad``,
+mission mode) on the netlist and parasitics that sign-off wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Layout tool, as written
+     - Check, now
+     - Sign-off
+   * - ``phy_rx[188]`` to ``tsv_tx[188]``, hold at FF
+     - 5.6 (its reference pin's spread is 21.3)
+     - 27.26
+     - 27.257
+   * - ``phy_rx[290]`` to ``tsv_tx[291]``, setup at SS
+     - not taken
+     - 0.3
+     - -0.6
+
+On the release netlists of both levels, wrapper mode then passes at FF (worst
+hold +9.3 ps, a scan path) where it failed by 4.6 ps. Shift mode kept one
+real miss, ``scan_in[17]`` into the spine at -2.6 ps, which
+``runs/scan_in_hold.rst`` takes up.
+
 What was not checked here
 -------------------------
 
-* Hold at the outputs keeps the old pessimism (the spread at FF).
+* Hold at the inputs is timed as before. Sign-off's figure for an input into a
+  register was not compared path by path.
 * The top's figures and the flat check's after the fix are in the top's sign-off record, since they
   need the new layouts of both levels.
