@@ -196,12 +196,20 @@ what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch holds a chain's bit for half a period where the chain crosses from one clock tree to the other"
 
-# Coverage exclusions
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["assign rst_out_n = test_mode ? rst_in_n : sync_stage2;"]
-reason = "test_mode selects the bypass only in scan; the functional testbench holds it at 0, and the scan shift and four-state simulations drive it"
+# Test-mode bench
+# The same bench with test_mode driven, for the reset bypass. It is built apart because a live
+# test_mode keeps the clock multiplexer in the compiled model and slows every main run about threefold.
+[[extra_bench]]
+top = "base_dft_tb"
+files = [
+    "sim/sim_hooks_pkg.sv", "model/lane_test_model.sv", "tb/bench_report.sv", "tb/bench_if.sv", "tb/wsp_port.sv",
+    "tb/wsp_driver.sv", "tb/dram_model.sv", "tb/host_model.sv", "tb/base_dft_bench.sv", "tb/base_dft_tb.sv",
+]
+inc = ["tb"]
+defines = ["BENCH_TEST_MODE"]
+plusargs = ["+test=reset_bypass"]
 
+# Coverage exclusions
 [[coverage.exclude]]
 module = "bist_controller"
 text = ["if (!west_busy_q && !east_busy_q) begin"]
