@@ -170,7 +170,10 @@ check-ir-fault:
 	@echo "checks: flat IR on $(IR_CASES)/unreadable, which must fail as unable to run"
 	@mkdir -p $(CHECKS); $(call flat_ir,$(IR_CASES)/unreadable,$(IR_CASES)/unreadable) | tee $(CHECKS)/ir_unreadable.log; \
 	grep -q "FAIL cannot run" $(CHECKS)/ir_unreadable.log || { echo "checks: FAIL the unreadable report was taken"; exit 1; }
-	@echo "checks: the larger drop and the unreadable report both failed"
+	@echo "checks: flat IR on $(IR_CASES)/no_quad_power, whose top counted the partitions at their views' power, which must fail as unable to run"
+	@$(call flat_ir,$(IR_CASES)/no_quad_power,$(IR_CASES)/no_quad_power) | tee $(CHECKS)/ir_no_quad_power.log; \
+	grep -q "FAIL cannot run" $(CHECKS)/ir_no_quad_power.log || { echo "checks: FAIL the top without the partitions' power was taken"; exit 1; }
+	@echo "checks: the larger drop, the unreadable report and the top without the partitions' power all failed"
 
 # Netlist simulations of memory BIST and wrapper access, on the placed netlists of both levels
 NETLIST_SIMS := $(CHECKS)/sims

@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -57,6 +58,39 @@ def check_srams(role, folder, figures):
                             "so the drop would be understated")
         excess += counted - figure
     return excess
+
+
+def check_partition_power(top, partition, master):
+    """The top's power check counted each copy of the partition at the power of the partition's own run
+
+    The top's analysis draws a partition's current only as its own run's power. Where that run had
+    not ended when the top's power check ran, sign-off counts the partition at what its view gives,
+    which is nothing, and the top's drop leaves out the partitions' current.
+    """
+    reports = {}
+    for role, folder in (("top", top), ("partition", partition)):
+        path = folder / "report.json"
+        try:
+            with open(path) as stream:
+                reports[role] = json.load(stream)
+        except (OSError, ValueError) as error:
+            raise CannotRun(f"cannot read {path}: {error}") from None
+    notes = reports["top"].get("checks", {}).get("power", {}).get("notes", [])
+    counted = None
+    for note in notes:
+        match = re.search(rf"each {re.escape(master)} counts with the ([0-9.]+) mW of its own run", note)
+        if match:
+            counted = float(match.group(1))
+    if counted is None:
+        raise CannotRun(f"the top's power check at {top} did not count {master} at its own run's power, "
+                        "so the top's drop leaves out the partitions' current")
+    figure = reports["partition"].get("figures", {}).get("power_mw")
+    own = figure.get("value") if isinstance(figure, dict) else figure
+    if not isinstance(own, (int, float)):
+        raise CannotRun(f"{partition / 'report.json'} gives no power_mw")
+    print(f"flat_ir: the top counted each {master} at {counted:g} mW, its own run gives {own:.2f} mW")
+    if abs(counted - own) > 0.01 * own:
+        raise CannotRun(f"the top counted {master} at {counted:g} mW where its own run gives {own:.2f} mW")
 
 
 def read_voltages(path):
@@ -138,6 +172,7 @@ def judge(arguments, instances):
         print(f"flat_ir: {role} {folder}: supply {supplies[role]:.3f} V, its own ir check {status}")
         excess = check_srams(role, folder, arguments.figures)
         print(f"flat_ir: {role}: its SRAMs were counted {excess:.2f} mW above their figures, so its drop is a bound")
+    check_partition_power(arguments.top, arguments.partition, arguments.partition.name)
     supply = supplies["top"]
     if abs(supplies["partition"] - supply) > 0.01 * supply:
         raise CannotRun(f"the levels were analysed at different supplies ({supplies['top']:.3f} and {supplies['partition']:.3f} V)")
