@@ -237,10 +237,11 @@ through the same way.
      - serious
      - The flow and the flat check move each output's setup budget by the
        reference pin's spread, measured again with every new set of
-       parasitics. On one database the lanes now read within 1.1 ps of
-       sign-off.
-     - ``runs/timer_correlation.rst``; ``make check-timing`` on the release
-       databases
+       parasitics, and the flat check moves each output's hold budget by the
+       spread at FF. On one database the lanes now read within 1.1 ps of
+       sign-off at setup and 0.01 ps at hold.
+     - ``runs/timer_correlation.rst``; ``make check-timing`` on the databases
+       of release 1.1
    * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split
        left 30 ps, and the split itself assumed 17 ps for the locked driver
        that the top times at 3.8 ps, so the top missed 109 ps port to port by
@@ -265,9 +266,11 @@ through the same way.
        Shift-mode hold: placement keeps the capture branch's HB3xp67 hold
        buffer behind each lane input's tap (repair had taken all 768 out),
        and the top hangs each partition's clock pins one buffer nearer the
-       root.
-     - ``runs/base_dft_modes.rst``; sign-off timing and clocks of the top
-       (``runs/release.rst``)
+       root. The lane ECO gives a lane input with under 60 ps of capture
+       slack in the partition the fastest flavour after its delay cell,
+       since the top reads those ends about 54 ps lower.
+     - ``runs/base_dft_modes.rst``, ``runs/held_word_bound.rst``; sign-off
+       timing and clocks of the top (``base_dft-signoff-6``)
    * - **C4** ``power.macro_mw`` added each SRAM's figure to its view's own
        power, so each 256x128 counted at 5.6 mW, and the top's grid dropped
        2.28% at the partitions' M6 pins against 1.8%.
@@ -276,12 +279,16 @@ through the same way.
        its figure, and the flat IR script refuses a level where one counts
        below it. M7 straps every 1.8 um over each partition with full via
        arrays.
-     - ``runs/base_dft_ir.rst``; sign-off IR of both levels; ``make check-ir``
+     - ``runs/base_dft_ir.rst``; sign-off IR of both levels; ``make check-ir``,
+       which also refuses a top that counted the partitions below their own
+       run's power
    * - **C5** The turned fail log was reached over widened run-time copies of
        the kit's pins (372 M4 markers), and the earlier stubs were patches,
        which extraction drops.
      - serious
      - The kit's own LEF, and a stub via of the design's own written as each
-       net's routed wire, with the SRAM on the M4 tracks.
+       net's routed wire, with the SRAM on the M4 tracks. The stub breaks the
+       flow's deck (76 markers of M4.W.5), and no M4 shape on the turned pins
+       meets the deck and the LEF together, so the item stays open.
      - ``runs/base_dft_fail_log_access.rst``; sign-off routing, LVS and
-       parasitics of the top
+       parasitics of the top; ``signoff/pending``

@@ -765,7 +765,10 @@ release layout the layout tool reads, at SS, the partitions' core_clk
 registers at 443 to 491 ps against the spine's 470 to 523 ps, and their wrck
 registers at 504 to 527 ps against the spine's 549 to 552 ps. The partitions'
 wrck registers thus sample about 35 ps before the spine's mean arrival, which
-costs the lane inputs' held-word bound (``signoff/pending``). The top's own
+costs the lane inputs' held-word bound at the top about 54 ps against the
+partition's own reading. The partition's lane ECO therefore gives a lane
+input whose capture has under 60 ps of slack alone a faster flavour on the
+cells of its capture branch after the delay cell. The top's own
 registers land within 100 ps of the partition registers that they talk to.
 Skew through the hierarchy is judged flat by the project's skew script at SS
 and FF.

@@ -120,3 +120,57 @@ partition's branch ran to its end and CI failed. With synthesis replaced by
 Running the partition's early sign-off before its fault and equivalence
 checks would take those two steps off the longer branch when the function
 checks end first. This was not tried.
+
+Early sign-off on 8 threads
+---------------------------
+
+In run B the partition's branch (931 s) was the longer one, and its early
+sign-off spent 858 s on four threads, where only two of the four modes'
+audits ran at a time. ``mk/ci.mk`` now gives that step 8 threads and starts
+it as soon as placement ends, ahead of the fault and equivalence checks, while
+the function checks keep 4. Two runs were made by ``.ci/run`` in fresh
+worktrees with empty build folders, each while whole sign-off runs shared the
+machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run C, ``aab3a5c`` (s)
+     - Run D, ``e21de4c`` (s)
+   * - function checks of base_dft
+     - 1,079
+     - 979
+   * - lane_quad through placement
+     - 73
+     - 55
+   * - lane_quad early sign-off
+     - 899
+     - 678
+   * - lane_quad placement checks on planted faults
+     - 60
+     - 42
+   * - lane_quad equivalence after placement
+     - 30
+     - 14
+   * - base_dft synthesis
+     - 12
+     - 7
+   * - base_dft early sign-off
+     - 442
+     - 265
+   * - **total**
+     - **1,533**
+     - **1,251**
+
+The one-minute load average was 13 to 17 on 15 cores through run C (two
+whole sign-off runs beside it) and 5 to 8 through run D (the top's DRC beside
+it). Every step passed in both. Run D also carries the test-mode bench, whose
+run the mutant analysis repeats for every mutant, so the function checks are
+now the longer branch.
+
+Not done: the top's synthesis and early sign-off still follow the two
+branches. Running them as a third branch would bring the total near the
+function checks' time, but the top's synthesis writes the build folder that
+the function checks of the same top read, and that was not examined. No run
+was made on an idle machine.

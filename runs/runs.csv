@@ -50,3 +50,8 @@ lane_quad-route-8,2026-12-21,9a6ceae,lane ECO of route-7 with the capture branch
 lane_quad-eco-wide,2026-12-21,working tree on 8135f6c,lane ECO of route-8 with a 120 nm M5 rule on the 244 cleared lane nets (stopped: 20650 router violations at the fourth iteration),,,,,,19132
 base_dft-final-8,2026-12-21,9a6ceae,final and GDS on the views of lane_quad-route-8,3.3,0.0,-1.4,0,0,114306
 base_dft-final-9,2026-12-21,78d9e17,final and GDS with the scan inputs' extra hold in the route stage's repairs,3.3,0.0,-1.4,0,0,114306
+lane_quad-signoff-8,2026-12-21,2c5f922,whole sign-off of route-8 (OPEN: slack alone; mutants 100% and control 100%),-0.6,-0.6,9.3,,0,19132
+base_dft-signoff-6,2026-12-21,e21de4c,whole sign-off of final-9 beside lane_quad-signoff-8 (OPEN: drc and levels; slack passes),3.5,0.0,13.8,,76,114306
+base_dft-levels-1,2026-12-21,e21de4c,sign-off --only levels of final-9 once lane_quad-signoff-8 had ended (OPEN: the partition's run is OPEN),,,,,,114306
+handoff-clean-1,2026-12-21,2c5f922,make handoff in a clean checkout with an empty build (every stage's DEF of both levels byte-identical to route-8 and final-9; GDS equal in content),,,,,,
+base_dft-power-1,2026-12-21,e21de4c,sign-off --only power and ir of final-9 once lane_quad-signoff-8 had ended (PARTIAL: both pass; 174.8 mW; VDD 1.05% and VSS 1.17% at u_quad1),,,,,,114306

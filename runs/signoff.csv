@@ -8,19 +8,19 @@ base_dft,bench_virus_end_ns,63271
 base_dft,bench_virus_start_ns,61493
 base_dft,bench_wrapper_end_ns,67284
 base_dft,bench_wrapper_start_ns,5734
-base_dft,cell_area_um2,1790.51
+base_dft,cell_area_um2,1782.22
 base_dft,core_area_um2,114306
 base_dft,die_area_um2,115599
 base_dft,excepted_endpoints,89097
 base_dft,exceptions,26
-base_dft,hold_slack_ns,0.008329
+base_dft,hold_slack_ns,0.013793
 base_dft,max_delays_ns,23.756
 base_dft,period_ns,0.889
-base_dft,power_mw,174.743
-base_dft,setup_slack_ns,-0.006158
+base_dft,power_mw,15.2884
+base_dft,setup_slack_ns,0.003476
 base_dft,synth_cells,12424
 base_dft,timed_endpoints,41300
-base_dft,wire_length_um,137314
+base_dft,wire_length_um,137632
 lane_quad,bench_bist_end_ns,92071
 lane_quad,bench_bist_start_ns,87520
 lane_quad,bench_lane_bits_per_cycle,1536
