@@ -129,6 +129,20 @@ against +15.8 ps), the larger drop, the unreadable report and the top without
 the partitions' power (flat IR), and the planted inverter (both netlist
 simulations) each failed their check.
 
+``base_dft-signoff-7`` ran the top's whole sign-off again on the same
+database at commit ``28a655f``, after the partition's run had ended:
+
+.. code-block:: none
+
+   PASS  power        4 of 4 items passed, 1600 s     (174.78 mW; each lane_quad counts with the 39.87 mW of its own run)
+   PASS  ir           2 of 2 items passed, 2103 s     (VDD 1.0514 %, VSS 1.1707 %, at u_quad1)
+   OPEN  drc          3 of 4 items passed, 5798 s     (76 markers of M4.W.5)
+   OPEN  levels       0 of 1 items passed, 0 s        (build/signoff/lane_quad/report.json says OPEN)
+   SIGNOFF OPEN base_dft (not signed off): 27 passed; open: drc, levels
+
+Its other checks gave the figures of ``base_dft-signoff-6``, and ``make
+check-ir`` passed on it.
+
 What was not run
 ----------------
 

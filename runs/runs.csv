@@ -55,3 +55,4 @@ base_dft-signoff-6,2026-12-21,e21de4c,whole sign-off of final-9 beside lane_quad
 base_dft-levels-1,2026-12-21,e21de4c,sign-off --only levels of final-9 once lane_quad-signoff-8 had ended (OPEN: the partition's run is OPEN),,,,,,114306
 handoff-clean-1,2026-12-21,2c5f922,make handoff in a clean checkout with an empty build (every stage's DEF of both levels byte-identical to route-8 and final-9; GDS equal in content),,,,,,
 base_dft-power-1,2026-12-21,e21de4c,sign-off --only power and ir of final-9 once lane_quad-signoff-8 had ended (PARTIAL: both pass; 174.8 mW; VDD 1.05% and VSS 1.17% at u_quad1),,,,,,114306
+base_dft-signoff-7,2026-12-21,28a655f,whole sign-off of final-9 again after lane_quad-signoff-8 had ended (OPEN: drc and levels; power 174.8 mW with the partitions' own runs; VDD 1.05% and VSS 1.17%),3.5,0.0,13.8,,76,114306

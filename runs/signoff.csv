@@ -16,7 +16,7 @@ base_dft,exceptions,26
 base_dft,hold_slack_ns,0.013793
 base_dft,max_delays_ns,23.756
 base_dft,period_ns,0.889
-base_dft,power_mw,15.2884
+base_dft,power_mw,174.779
 base_dft,setup_slack_ns,0.003476
 base_dft,synth_cells,12424
 base_dft,timed_endpoints,41300
