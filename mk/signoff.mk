@@ -11,12 +11,16 @@ handoff:
 	@$(MAKE) --no-print-directory $(ON_QUAD_VIEWS) quad-handoff top-handoff
 	@ls -l $(QUAD_HANDOFF) $(TOP_HANDOFF)
 
+# Threads of each sign-off run. The layout's stages keep THREADS, at which they repeat exactly, and
+# the sign-off runs may take more, since their verdicts do not depend on it.
+SIGNOFF_THREADS ?= $(THREADS)
+
 # Run the sign-off command whole on one level, keeping its output beside its folder, and record
 # its figures in runs/signoff.csv
 # The command exits 0 on OPEN and PARTIAL as well, so the step passes on SIGNOFF PASS alone.
 signoff_verdict = grep "^SIGNOFF " $(SIGNOFF_OUT)/$(1).log 2>/dev/null | tail -n 1
 signoff_level = mkdir -p $(SIGNOFF_OUT); \
-	{ $(SIGNOFF) run -j $(THREADS) --record signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1); echo "signoff: $(1) exit $$?"; } 2>&1 \
+	{ $(SIGNOFF) run -j $(SIGNOFF_THREADS) --record signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1); echo "signoff: $(1) exit $$?"; } 2>&1 \
 		| tee $(SIGNOFF_OUT)/$(1).log; \
 	verdict=$$($(call signoff_verdict,$(1))); \
 	case "$$verdict" in "SIGNOFF PASS "*|"SIGNOFF PASS") ;; *) exit 1 ;; esac
