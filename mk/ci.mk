@@ -12,10 +12,11 @@ SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Thread shares
-# The function checks run beside the partition's steps on 4 threads, and the top follows on 8.
-# The partition's early sign-off takes 8, because it audits the exceptions of each mode at SS
-# before that mode's other corners, and on 4 only two of its four audits run at a time. On 8
-# the top's early sign-off audits three modes at once.
+# The function checks run on 4 threads beside the layout branch: the partition through placement
+# and its checks, then the top's synthesis and early sign-off. The partition's early sign-off
+# takes 8, because it audits the exceptions of each mode at SS before that mode's other corners,
+# and on 4 only two of its four audits run at a time. On 8 the top's early sign-off audits three
+# modes at once.
 CI_SHARE := 4
 CI_EARLY_SHARE := 8
 CI_TOP_SHARE := 8
@@ -26,27 +27,38 @@ ci_step = start=$$(date +%s); echo "ci: $(1)"; \
 	echo "ci: $(1): $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
 	test $$status = passed
 
-.PHONY: ci-function ci-quad-place ci-quad-faults ci-quad-equiv ci-quad-early ci-top
+.PHONY: ci-function ci-layout ci-quad-place ci-quad-faults ci-quad-equiv ci-quad-early ci-top
 
-# Run both branches to the end, then the top
-# Make with -k waits for every step of both branches and fails if any failed. The partition's
-# checks are skipped when its placement fails, and make lists them as not remade.
+# Run the two branches side by side, each to its end
+# Make with -k waits for both branches and fails if either failed. The partition's checks are
+# skipped when its placement fails, and make lists them as not remade; the top's steps run in any
+# case.
 ci:
 	@rm -rf $(CI)/steps.txt
 	@mkdir -p $(CI)
 	@date +%s > $(CI)/start
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 ci-function ci-quad-early ci-quad-faults ci-quad-equiv || status=1; \
-	$(MAKE) --no-print-directory ci-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 ci-function ci-layout || status=1; \
 	seconds=$$(( $$(date +%s) - $$(cat $(CI)/start) )); \
 	if [ $$status = 0 ]; then verdict=passed; else verdict=FAILED; fi; \
 	echo "ci: $$verdict in $$seconds s" | tee -a $(CI)/steps.txt; \
 	exit $$status
 
 # Function checks of base_dft
+# They read the RTL, the benches and the models alone. The build folders named to them are empty
+# ones of their own, so that the layout branch, which writes the top's and the partition's
+# folders meanwhile, cannot reach them, and a check that came to need a layout file would fail.
 ci-function:
 	@mkdir -p $(CI)
-	@$(call ci_step,function checks of base_dft ($(CI_FUNCTION_CHECKS)),$(SIGNOFF) run -j $(CI_SHARE) signoff/base_dft.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function,$(CI)/function.log)
+	@$(call ci_step,function checks of base_dft ($(CI_FUNCTION_CHECKS)),$(SIGNOFF) run -j $(CI_SHARE) signoff/base_dft.toml --only $(CI_FUNCTION_CHECKS) -D top=$(CI)/function_top -D quad=$(CI)/function_quad --out $(CI)/function,$(CI)/function.log)
+
+# The layout branch: the partition through placement and its checks, the longest first, then the
+# top, which runs whatever the partition's steps gave
+ci-layout:
+	@status=0; \
+	$(MAKE) --no-print-directory -k ci-quad-early ci-quad-faults ci-quad-equiv || status=1; \
+	$(MAKE) --no-print-directory ci-top || status=1; \
+	exit $$status
 
 # lane_quad through placement, then its checks
 ci-quad-place:
