@@ -32,7 +32,7 @@ $(QUAD)/eco.odb: $(QUAD)/route.odb $(QUAD_SDC) $(QUAD_BACK_FLOW) tools/layout_ho
 	@echo "lane ECO of lane_quad"
 	@FLOW_BUILD=$(QUAD) FLOW_SDC=$(QUAD_SDC_DIR)/layout.sdc \
 		$(call layout,flow/lane_quad/eco.tcl,$(QUAD)/eco.log)
-	@grep "^flow: \(lane\|[0-9]\+ \|eco:\|routing\|setup\|hold\|ss_\|ff_\|check\)" $(QUAD)/eco.log
+	@grep "^flow: \(lane\|cleared\|[0-9]\+ \|eco:\|routing\|setup\|hold\|ss_\|ff_\|check\)" $(QUAD)/eco.log
 
 # lane_quad: fill, the final database and DEF that sign-off reads, netlist, abstract and SPEF
 quad-final: $(QUAD)/final.def

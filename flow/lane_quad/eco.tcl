@@ -208,9 +208,14 @@ foreach group $groups {
 }
 stage_log "lane gate rows [dict values $gate_rows]"
 
-# Span {xMin xMax} between the outer edges of the SRAM columns. Beyond it the lane gate rows
-# also hold the side pins' buffers and the SRAM nets, and give the nets that cross them no room
-# to be routed anew, so the lanes there keep their neighbours.
+# Span {xMin xMax} between the outer edges of the SRAM columns, widened by 12 um on each side.
+# The widening takes in the crossings beside the outer columns' pin edges (x = 26 to 38 um and
+# 183 to 195 um), where the worst lanes sat. Further out the lane gate rows also hold the side
+# pins' buffers and the SRAM nets, and give the nets that cross them no room to be routed anew:
+# clearing to the die edges left 43 router markers in the gate rows at x = 0 to 20 um and 200 to
+# 220 um, and a 20 um widening routed clean but moved nets onto other lanes (-1.6 ps), so the
+# lanes there keep their neighbours.
+set outer_reach [expr {12 * $dbu}]
 set die [$db_block getDieArea]
 set inner_left [$die xMax]
 set inner_right [$die xMin]
@@ -219,6 +224,9 @@ foreach inst [$db_block getInsts] {
     set inner_left [expr {min($inner_left, [[$inst getBBox] xMin])}]
     set inner_right [expr {max($inner_right, [[$inst getBBox] xMax])}]
 }
+set inner_left [expr {max([$die xMin], $inner_left - $outer_reach)}]
+set inner_right [expr {min([$die xMax], $inner_right + $outer_reach)}]
+stage_log "cleared span [expr {double($inner_left) / $dbu}] to [expr {double($inner_right) / $dbu}] um"
 
 # Reserve the two tracks beside each vertical M5 run of the cleared nets within that span, short of
 # its ends by a micron, where the router turns into the pins, and of the lane gate rows by 3 um,
