@@ -169,8 +169,59 @@ it). Every step passed in both. Run D also carries the test-mode bench, whose
 run the mutant analysis repeats for every mutant, so the function checks are
 now the longer branch.
 
-Not done: the top's synthesis and early sign-off still follow the two
-branches. Running them as a third branch would bring the total near the
-function checks' time, but the top's synthesis writes the build folder that
-the function checks of the same top read, and that was not examined. No run
-was made on an idle machine.
+At that point the top's synthesis and early sign-off still followed the two
+branches.
+
+The top's steps in the layout branch
+------------------------------------
+
+The top's synthesis writes the build folder that the function checks of the
+same top read, so it could not run beside them as it stood. ``mk/ci.mk`` now
+gives the function checks empty folders of their own for both levels' build
+files (the lock and design checks pass without them), and the layout branch
+(``ci-layout``) runs the top's synthesis and early sign-off after the
+partition's steps, whether those passed or not. CI runs ``ci-function`` and
+``ci-layout`` with ``-j 2 -k``. Both runs were made by ``.ci/run`` in fresh
+worktrees with empty build folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run E, ``30f7d05`` (s)
+     - Run F, ``6e2473d`` (s)
+   * - function checks of base_dft
+     - 1,079
+     - 662
+   * - lane_quad through placement
+     - 71
+     - 27
+   * - lane_quad early sign-off
+     - 896
+     - 344
+   * - lane_quad placement checks on planted faults
+     - 52
+     - 16
+   * - lane_quad equivalence after placement
+     - 17
+     - 6
+   * - base_dft synthesis
+     - 7
+     - 2
+   * - base_dft early sign-off
+     - 337
+     - 122
+   * - **total**
+     - **1,380**
+     - **662**
+
+Run E shared the machine with a whole sign-off build and two layout runs
+(one-minute load average 8 to 10 on 15 cores). Run F ran on another machine
+of the same size (15 cores, 48 GB), with one layout stage of four threads
+beside it (load average 4.4 to 6.9). Every step passed in both. The layout
+branch took 517 s in run F, so the function checks (662 s) set the total,
+and the total equals that branch's time.
+
+Not done: no run was made on an idle machine, and run F's machine is faster
+than run E's in every step by more than the load explains, so the two totals
+do not compare one change alone.
