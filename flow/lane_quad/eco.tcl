@@ -324,6 +324,32 @@ proc marker_nets {report lane_nets} {
     lsort -unique $nets
 }
 
+# Moved nets of which a pin's slew at SS or FF, on extracted wires, is over the ceiling in ps. The
+# lane nets stay out, since the ECO keeps their wires.
+proc slow_nets {nets ceiling lane_nets rules_file} {
+    extract_parasitics -for_timing -ext_model_file $rules_file
+    set slow {}
+    foreach net $nets {
+        if {$net in $lane_nets || [$net isDoNotTouch] || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [get_property $pin slew_max] > $ceiling} {
+                lappend slow $net
+                break
+            }
+        }
+    }
+    return $slow
+}
+
+# A moved net's new route may be so much longer that a pin's slew goes over the limit. Such a net is
+# routed once more with the reserved tracks open, where it finds its shorter path back. The limit
+# is the kit Liberty's max_transition of 320 ps, and the 20 ps margin covers the difference between
+# this session's extraction and sign-off's on such a net: without this step the one net over the
+# limit (a scan input's net from a slew buffer, 158 um of wire before the ECO and 195 um after)
+# read 345 ps here and 336 ps at sign-off.
+set slew_ceiling 300.0
+
 # Route again only where a join or a track changes
 if {[llength $swaps] || [llength $moved]} {
     # Edit the joins, block the reserved tracks and take up the moved wires between the ends of an
@@ -389,6 +415,27 @@ if {[llength $swaps] || [llength $moved]} {
         detailed_route {*}$route_options
         hook_route_check $build_dir/eco.drc.rpt
     }
+
+    # Route the moved nets over the slew ceiling once more, and mend the markers of that route
+    set slow [slow_nets [lsort -unique $touched] $slew_ceiling $lane_nets $rules_file]
+    stage_log "[llength $slow] moved nets over $slew_ceiling ps of slew: [lmap net $slow { $net getName }]"
+    if {[llength $slow]} {
+        global_route -start_incremental
+        foreach net $slow { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+        detailed_route {*}$route_options
+        hook_route_check $build_dir/eco.drc.rpt
+        if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+            hook_route_mend
+            hook_route_check $build_dir/eco.drc.rpt
+        }
+        if {[drc_markers $build_dir/eco.drc.rpt] > 0} {
+            detailed_route {*}$route_options
+            hook_route_check $build_dir/eco.drc.rpt
+        }
+        set slow [slow_nets $slow $slew_ceiling $lane_nets $rules_file]
+        stage_log "[llength $slow] of them still over $slew_ceiling ps after routing them again"
+    }
 } else {
     stage_log "eco: no join to swap and no track to clear"
     hook_route_check $build_dir/eco.drc.rpt
@@ -409,4 +456,6 @@ stage_add_figures eco [concat [scene_figures] [clock_figures] [cell_figures] \
 check_result router_markers [expr {$markers == 0}] "$markers markers left"
 check_result wiring [expr {$faults == 0}] "$faults opens, dead ends or rings"
 check_result antennas [expr {$antennas == 0}] "$antennas antenna violations"
+set slew_violations [sta::max_slew_violation_count]
+check_result slew_limits [expr {$slew_violations == 0}] "$slew_violations pins over the Liberty's slew limit at SS or FF"
 check_finish eco
