@@ -272,3 +272,13 @@ Not met and not checked
 - Only slack, electrical and clocks were run. DRC, LVS, routing, antennas, IR, power, the
   equivalence of the netlist with the swapped join pins, and the views and the top were not
   checked. The GDS was not written.
+
+Later changes
+-------------
+
+The sections above describe the ECO as first run on route-3. It has since
+become a stage of the flow (``make quad-eco``, inside ``make handoff``) on
+the routed partition that is signed off. Its cleared span now reaches 12 um
+beyond the outer SRAM columns, and it routes once more any moved net that
+its detour leaves over 300 ps of slew; the runs and figures of both changes
+are in ``runs/lane_quad_lane_path.rst``.

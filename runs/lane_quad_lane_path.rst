@@ -310,3 +310,89 @@ SS, slack of ``phy_rx[290]`` to ``tsv_tx[291]`` in ps):
 
 A larger input cell loads the top's INVx4, and a larger output cell loads
 the NOR3, by more than either gains, so the built sizes stay.
+
+Clearing beside the outer SRAM columns
+--------------------------------------
+
+After route-8 the worst lanes sat beside the pin edges of the outer SRAM
+columns, just outside the span between those columns' outer edges
+(38.172 to 183.324 um) within which the lane ECO reserves tracks. The ECO
+now widens that span by a fixed reach on each side, as far as the gate rows
+at the die's ends allow (``flow/lane_quad/eco.tcl``). Clearing to the die's
+edges had left 43 router markers in those gate rows (``runs/lane_quad_eco.rst``).
+
+Three reaches were run, each as the ECO stage on the same routed partition
+and judged first by the layout tool's timer and then by sign-off's slack
+check on the final DEF. The 12 um run used a copy of the release 1.1 build
+(route-8) on the machine of that time; its run folder did not survive that
+machine. The 16 um run used the route stage of the release run below, which
+rebuilt the same route stage from an empty build folder and gave the same
+counts of reserved runs and moved nets for 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Cleared span (um)
+     - Runs reserved, nets moved
+     - Router markers at the end
+     - Layout tool, SS setup (ps)
+     - Sign-off ``--only slack``, worst lane (ps)
+   * - 0 (route-8)
+     - 38.172 to 183.324
+     - as route-8
+     - 0
+     - -0.1
+     - -0.6, ``phy_rx[290]`` to ``tsv_tx[291]`` (``lane_quad-signoff-8``)
+   * - 12 um
+     - 26.172 to 195.324
+     - 811, 1,305
+     - 0
+     - +0.5
+     - +0.046, ``phy_rx[62]`` to ``tsv_tx[63]``, output pin at x = 22.8 um
+   * - 16 um
+     - 22.172 to 199.324
+     - 981, 1,528
+     - 0 after two rounds of routing the markers' nets again
+     - -1.6 (``phy_tx[329]``)
+     - -1.264, ``tsv_rx[330]`` to ``phy_tx[329]``, and -0.475 on
+       ``phy_tx[330]``
+   * - 20 um
+     - 18.172 to 203.324
+     - 1,096, 1,689
+     - 0 after the mend rounds
+     - -1.6 (``phy_tx[331]``; ``tsv_tx[29]`` -0.7)
+     - not run
+
+Beyond 12 um the moved nets have to cross the lane gate rows at the die's
+ends, and the lanes there (channel 3's ``phy_tx[329]`` to ``phy_tx[331]``
+at x = 201 um) lose what the inner lanes gain. The ECO takes 12 um.
+
+The 12 um run also left one moved net with a slew over the Liberty's limit,
+which sign-off's electrical check found in the release run below and which
+the trial had not checked (it ran slack alone). The net joins a slew buffer
+to a scan input in channel 2's bitmap (``net7611``, to
+``u_channel_2.u_bitmap.write_data_q[43]$_DFF_P_/SI``): 158 um of wire before
+the ECO and 195 um after it, 201 ps of slew at the scan input before and
+345 ps after in the layout session, 336 ps at sign-off against 320 ps. The
+ECO now extracts the wires after its routing rounds and routes each moved
+net with a pin over 300 ps once more, with the reserved tracks open; the
+lane nets stay out of that step. The stage then fails on any pin over the
+Liberty's limit (``sta::max_slew_violation_count``): on the database of the
+12 um run without the new step that count is 1, so the check fails there.
+With the step, the same routed partition gave::
+
+   flow: 1 moved nets over 300.0 ps of slew: net7611
+   flow: 0 of them still over 300.0 ps after routing them again
+   flow: eco: 0 router markers, 0 wiring faults, 0 antenna violations
+   flow: check slew_limits passed: 0 pins over the Liberty's slew limit at SS or FF
+
+and sign-off's ``--only slack,electrical`` on its final DEF passed
+electrical (25 of 25 items) and every slack item; its one failed item was
+the pending row of the lane, which it asked to remove. Setup +0.046 ps (the
+same lane), hold +9.27 ps. The next worst lanes are ``tsv_tx[322]`` +0.50,
+``tsv_tx[97]`` +0.51, ``phy_tx[5]`` +0.66 and ``phy_tx[315]`` +0.72 ps.
+
+The aim of 3 ps on the worst lane at the partition's share is not met: 115
+of the 768 lane outputs are under 3 ps. The top's port-to-port lanes meet it
+(see the release 1.2 record).
