@@ -168,9 +168,11 @@ Drop maps
 ``scripts/ir_map.py`` draws the worse of the two rails at each instance from
 sign-off's ``ir/NET.voltage.csv``, north up, with its ramp from no drop to the
 worst along the bottom; each picture names the script in its PNG comment.
+The pictures now come from release 1.2's runs, ``lane_quad-signoff-10``
+(0 to 2.91 mV) and ``base_dft-signoff-9`` (0 to 8.19 mV).
 
 .. image:: ../doc/lane_quad_ir.png
-   :alt: lane_quad drop map, 0 to 2.98 mV
+   :alt: lane_quad drop map, 0 to 2.91 mV
 
 .. image:: ../doc/base_dft_ir.png
    :alt: base_dft drop map

@@ -56,3 +56,15 @@ base_dft-levels-1,2026-12-21,e21de4c,sign-off --only levels of final-9 once lane
 handoff-clean-1,2026-12-21,2c5f922,make handoff in a clean checkout with an empty build (every stage's DEF of both levels byte-identical to route-8 and final-9; GDS equal in content),,,,,,
 base_dft-power-1,2026-12-21,e21de4c,sign-off --only power and ir of final-9 once lane_quad-signoff-8 had ended (PARTIAL: both pass; 174.8 mW; VDD 1.05% and VSS 1.17% at u_quad1),,,,,,114306
 base_dft-signoff-7,2026-12-21,28a655f,whole sign-off of final-9 again after lane_quad-signoff-8 had ended (OPEN: drc and levels; power 174.8 mW with the partitions' own runs; VDD 1.05% and VSS 1.17%),3.5,0.0,13.8,,76,114306
+lane_quad-eco-reach12,2026-12-22,working tree on 30f7d05,lane ECO of a copy of route-8 with the cleared span widened by 12 um (sign-off --only slack: +0.046 ps; electrical not run),0.5,0.0,6.2,,0,19132
+lane_quad-eco-reach20,2026-12-22,working tree on 30f7d05,lane ECO of a copy of route-8 with the cleared span widened by 20 um (not judged by sign-off),-1.6,,,,0,19132
+lane_quad-route-9,2026-12-22,6e2473d,lane ECO with the span widened by 12 um and fill in make signoff (route stage byte-identical to route-10's),0.5,0.0,6.2,,0,19132
+base_dft-final-10,2026-12-22,6e2473d,final and GDS on the views of route-9 in make signoff,5.0,0.0,-0.5,0,0,114306
+lane_quad-eco-reach16,2026-12-22,working tree on 6e2473d,lane ECO of route-9's route stage with the span widened by 16 um (sign-off --only slack: -1.264 ps at phy_tx[329]),-1.6,-2.1,6.1,,0,19132
+lane_quad-signoff-9,2026-12-22,6e2473d,whole sign-off of route-9 in make signoff (FAIL: electrical on one scan input's slew; slack passes but for the pending row),0.0,0.0,9.3,,0,19132
+base_dft-signoff-8,2026-12-22,6e2473d,whole sign-off of final-10 in make signoff (stopped after 700 s; slack and electrical had passed),,,,,,114306
+lane_quad-eco-slew,2026-12-22,working tree on 6e2473d,lane ECO with the slew step on route-9's route stage (sign-off --only slack and electrical: both pass; final DEF equal to route-10's),0.5,0.0,6.2,,0,19132
+lane_quad-route-10,2026-12-22,b3e2862,lane ECO with the slew step and fill in make signoff,0.5,0.0,6.2,,0,19132
+base_dft-final-11,2026-12-22,b3e2862,final and GDS on the views of route-10 in make signoff,5.0,0.0,0.7,0,0,114306
+lane_quad-signoff-10,2026-12-22,b3e2862,whole sign-off of route-10 in make signoff (PASS),0.0,0.0,9.3,,0,19132
+base_dft-signoff-9,2026-12-22,b3e2862,whole sign-off of final-11 in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5 in the windows drawn),5.2,0.0,11.0,,96,114306

@@ -8,19 +8,19 @@ base_dft,bench_virus_end_ns,63271
 base_dft,bench_virus_start_ns,61493
 base_dft,bench_wrapper_end_ns,67284
 base_dft,bench_wrapper_start_ns,5734
-base_dft,cell_area_um2,1782.22
+base_dft,cell_area_um2,1796.61
 base_dft,core_area_um2,114306
 base_dft,die_area_um2,115599
 base_dft,excepted_endpoints,89097
 base_dft,exceptions,26
-base_dft,hold_slack_ns,0.013793
+base_dft,hold_slack_ns,0.010963
 base_dft,max_delays_ns,23.756
 base_dft,period_ns,0.889
-base_dft,power_mw,174.779
-base_dft,setup_slack_ns,0.003476
+base_dft,power_mw,174.645
+base_dft,setup_slack_ns,0.005239
 base_dft,synth_cells,12424
 base_dft,timed_endpoints,41300
-base_dft,wire_length_um,137632
+base_dft,wire_length_um,138106
 lane_quad,bench_bist_end_ns,92071
 lane_quad,bench_bist_start_ns,87520
 lane_quad,bench_lane_bits_per_cycle,1536
@@ -35,11 +35,11 @@ lane_quad,core_area_um2,19131.9
 lane_quad,die_area_um2,19463.7
 lane_quad,excepted_endpoints,39472
 lane_quad,exceptions,17
-lane_quad,hold_slack_ns,0.00927
+lane_quad,hold_slack_ns,0.009272
 lane_quad,max_delays_ns,0.889
 lane_quad,period_ns,0.889
-lane_quad,power_mw,39.8726
-lane_quad,setup_slack_ns,-0.000647
+lane_quad,power_mw,39.8587
+lane_quad,setup_slack_ns,4.6e-05
 lane_quad,synth_cells,48170
 lane_quad,timed_endpoints,84415
-lane_quad,wire_length_um,611052
+lane_quad,wire_length_um,610242
