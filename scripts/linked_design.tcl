@@ -63,10 +63,117 @@ report_parasitic_annotation
 set ::clock_tree_built 1
 set ::reference_hold 1
 source flow/common/reference.tcl
+
+# Port budgets and bounds of the whole block count from the arrivals that sign-off takes at the top
+# Sign-off times the top with each partition as its view, so the constraints' mean clock arrivals
+# are taken over the top's own registers and the partitions' clock pins, and the port budgets'
+# reference is the top's register nearest that mean. Linked flat, the same constraints would take
+# the mean over the partitions' registers too, which outnumber the top's twenty to one. In shift
+# mode that picked a partition register behind the core tree 10 ps before sign-off's
+# (u_spare_allocator.memory_wdata[35] at SS and [39] at FF), and the flat hold of the lane inputs
+# read 12.6 ps below sign-off's on the same database. The constraints source sign-off's helper on
+# each reading, so on the second reading its two procedures are replaced, once it is sourced, by
+# ones that give the top's mean and reference measured after the first reading.
+array set ::flat_reference {}
+array set ::flat_mean {}
+proc flat_helpers {} {
+    rename ::at_mean_arrival ::flat_helper_at_mean_arrival
+    rename ::mean_clock_arrival ::flat_helper_mean_clock_arrival
+    proc ::at_mean_arrival {clock} {
+        if {![info exists ::flat_reference($clock)]} { return [::flat_helper_at_mean_arrival $clock] }
+        list -clock $clock -reference_pin $::flat_reference($clock)
+    }
+    proc ::mean_clock_arrival {clock {corner ""}} {
+        if {$corner eq "" || ![info exists ::flat_mean($clock,$corner)]} {
+            return [::flat_helper_mean_clock_arrival $clock $corner]
+        }
+        return $::flat_mean($clock,$corner)
+    }
+}
+
+# Midway between the early and late arrival of a clock's rising edge at a pin, in a scene
+proc flat_clock_arrival {clock pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The top's register nearest, at both scenes, the mean over the top's registers and the
+# partitions' pins of the clock
+proc flat_top_reference {clock quads} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $quads [lindex [split $name /] 0]] >= 0} continue
+        lappend sinks $pin 1
+    }
+    foreach quad $quads {
+        lappend sinks [get_pins $quad/$clock] 0
+    }
+    set arrivals {}
+    foreach scene {ss ff} {
+        set total 0.0
+        set count 0
+        foreach {pin register} $sinks {
+            set time [flat_clock_arrival $clock $pin $scene]
+            if {$time eq ""} continue
+            dict set arrivals $pin $scene $time
+            set total [expr {$total + $time}]
+            incr count
+        }
+        if {!$count} { return "" }
+        set mean($scene) [expr {$total / $count}]
+        set ::flat_mean($clock,$scene) $mean($scene)
+    }
+    set best ""
+    foreach {pin register} $sinks {
+        if {!$register || ![dict exists $arrivals $pin ss] || ![dict exists $arrivals $pin ff]} continue
+        set off [expr {max(abs([dict get $arrivals $pin ss] - $mean(ss)), abs([dict get $arrivals $pin ff] - $mean(ff)))}]
+        set name [get_full_name $pin]
+        if {$best eq "" || $off < $best_off || ($off == $best_off && $name < $best_name)} {
+            lassign [list $pin $off $name] best best_off best_name
+        }
+    }
+    return $best
+}
+
 puts "checks: reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
-read_sdc $::env(CHECK_SDC)
 foreach clock {core_clk wrck} {
-    set reference [lindex [at_mean_arrival $clock] 3]
-    if {$reference ne ""} { puts "checks: port budgets of $clock count from [get_full_name $reference]" }
+    if {![llength $quads]} break
+    set reference [flat_top_reference $clock $quads]
+    if {$reference ne ""} { set ::flat_reference($clock) $reference }
+}
+if {[llength $quads]} {
+    rename ::source ::flat_source
+    proc ::source {args} {
+        set result [uplevel 1 [list ::flat_source {*}$args]]
+        if {[file tail [lindex $args end]] eq "sdc.tcl" && [info procs ::at_mean_arrival] ne ""} { flat_helpers }
+        return $result
+    }
+}
+try {
+    read_sdc $::env(CHECK_SDC)
+} finally {
+    if {[llength $quads]} {
+        rename ::source {}
+        rename ::flat_source ::source
+    }
+}
+foreach clock {core_clk wrck} {
+    if {[info exists ::flat_reference($clock)]} {
+        foreach scene {ss ff} {
+            if {[info exists ::flat_mean($clock,$scene)]} {
+                puts [format "checks: mean arrival of %s at %s over the top's registers and partition pins: %.1f ps" $clock $scene $::flat_mean($clock,$scene)]
+            }
+        }
+        puts "checks: port budgets of $clock count from [get_full_name $::flat_reference($clock)], the top's register nearest the top's mean arrival"
+    } else {
+        set reference [lindex [at_mean_arrival $clock] 3]
+        if {$reference ne ""} { puts "checks: port budgets of $clock count from [get_full_name $reference]" }
+    }
 }
