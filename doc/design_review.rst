@@ -239,9 +239,13 @@ through the same way.
        reference pin's spread, measured again with every new set of
        parasitics, and the flat check moves each output's hold budget by the
        spread at FF. On one database the lanes now read within 1.1 ps of
-       sign-off at setup and 0.01 ps at hold.
+       sign-off at setup and 0.01 ps at hold. The flat check takes the
+       constraints' mean arrivals and reference registers over the top's
+       own registers and the partitions' pins, as sign-off sees the top, so
+       the lane inputs' shift-mode hold reads within 3.8 ps of sign-off
+       where it read 12.6 ps below.
      - ``runs/timer_correlation.rst``; ``make check-timing`` on the databases
-       of release 1.1
+       of releases 1.1 and 1.2
    * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split
        left 30 ps, and the split itself assumed 17 ps for the locked driver
        that the top times at 3.8 ps, so the top missed 109 ps port to port by
@@ -251,9 +255,13 @@ through the same way.
        pins (boundary capture and drive invert, the pass-through does not),
        and the split derived from the top's measured port cells: 82 ps for
        the partition. The join takes the later term on its faster pin in the
-       netlist, and the lane ECO runs as a stage of the flow.
+       netlist, and the lane ECO runs as a stage of the flow, clearing
+       tracks up to 12 um beyond the outer SRAM columns. The partition meets
+       its share by 0.05 ps and the top port to port by 5.2 ps; the 3 ps aim
+       is met at the top alone.
      - Assertions in ``base_dft`` on every partition lane pin in every bench
-       run; sign-off timing of both levels (``README.rst``, status)
+       run; sign-off timing of both levels (``lane_quad-signoff-10``,
+       ``base_dft-signoff-9``; ``runs/lane_quad_lane_path.rst``)
    * - **C3** Wrapper mode timed the repair pins against ``wrck`` although
        their sender and the DRAM dies' capture run on ``core_clk``, and the
        lanes' held-word bound paid the offset between two asynchronous trees.
@@ -270,7 +278,8 @@ through the same way.
        slack in the partition the fastest flavour after its delay cell,
        since the top reads those ends about 54 ps lower.
      - ``runs/base_dft_modes.rst``, ``runs/held_word_bound.rst``; sign-off
-       timing and clocks of the top (``base_dft-signoff-6``)
+       timing and clocks of the top (``base_dft-signoff-6``,
+       ``base_dft-signoff-9``); ``make check-timing`` in shift mode
    * - **C4** ``power.macro_mw`` added each SRAM's figure to its view's own
        power, so each 256x128 counted at 5.6 mW, and the top's grid dropped
        2.28% at the partitions' M6 pins against 1.8%.

@@ -137,3 +137,94 @@ What was not checked here
   register was not compared path by path.
 * The top's figures and the flat check's after the fix are in the top's sign-off record, since they
   need the new layouts of both levels.
+
+The top's mean arrivals and reference registers
+-----------------------------------------------
+
+Release 1.2's whole run (commit ``b3e2862``) failed the flat check on hold
+in shift mode at FF: -1.6 ps on five lane inputs into ``u_quad3``'s boundary
+captures, where sign-off's run on the same layouts (``base_dft-signoff-9``)
+read +11.0 ps for the worst of them. The two had counted the input budgets
+from different registers. The constraints take each clock's mean arrival
+over the registers that the session sees, and the port budgets' reference
+is the register nearest that mean (sign-off's SDC helper). Sign-off sees
+the top's 1,566 registers and the four partitions' pins, so in shift mode it
+took ``u_spare_allocator.memory_wdata[35]`` at SS and ``[39]`` at FF. The
+flat check sees the partitions' registers too, twenty for each of the
+top's, and took ``u_quad3/u_channel_3.u_bitmap.write_data_q[44]``, a
+partition register behind the core tree, whose early arrival at FF came
+10.3 ps before sign-off's reference (281.4 against 291.7 ps). The held-word
+bounds of the constraints are built from the same means.
+
+``scripts/linked_design.tcl`` now measures, after the constraints' first
+reading, each clock's mean arrival over the top's own registers and the
+partitions' clock pins (midway between early and late, at SS and at FF),
+and the top register nearest it at both corners. On the second reading it
+gives the constraints those means and that register in place of the
+helper's answers over the flat netlist. Its means against sign-off's clock
+arrival figures on the same layouts, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and mode
+     - Check, SS / FF
+     - Sign-off, SS / FF
+   * - core_clk, mission
+     - 441.7 / 289.1
+     - 443.5 / 290.0
+   * - wrck, mission and wrapper
+     - 525.9 / 346.3
+     - 530.2 / 349.1
+   * - wrck, shift
+     - 474.4 / 310.4
+     - 476.0 / 311.2
+
+The check now takes ``u_spare_allocator.memory_wdata[35]`` in shift mode,
+``u_spare_allocator.sticky[91]`` for core_clk and
+``u_packet_port.config_register[30]`` for wrck in the other modes. Sign-off
+took ``memory_wdata[35]`` and ``[39]``, ``old_remap[26]`` and
+``status_register[35]``, each in a session of one corner.
+
+The same paths before and after, in ps, all from ``make check-timing`` on
+the databases of ``b3e2862``'s run and from ``base_dft-signoff-9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check before
+     - Check now
+     - Sign-off
+   * - ``tsv_rx[1279]`` into ``u_quad3``'s ``shift_q[62]``, shift, hold at FF
+     - -1.6
+     - +7.2
+     - +11.0 (to the partition's pin)
+   * - ``phy_rx[44]`` to ``tsv_tx[45]``, mission, setup at SS
+     - +5.9
+     - +5.9
+     - +5.2
+   * - ``tsv_rx[417]`` into ``u_quad1``'s ``capture_q[32]``, wrapper, setup
+       at SS
+     - +41.0
+     - +20.1
+     - +39.7 (to the partition's pin)
+
+Every mode now passes: mission and lanetest setup +3.9 ps and hold
++9.3 ps; wrapper setup +20.1 ps; shift hold +7.2 ps. The planted slow lane
+still fails the check (-162.5 ps against +15.7 ps), and the skew check,
+which shares the script, gives the same figures as before.
+
+What is left between the two:
+
+* The shift hold differs by 3.8 ps. Of that, 1.6 ps is the reference
+  register at FF: the check holds both corners in one session and takes the
+  register nearest the mean at both, where sign-off's FF session took the
+  one nearest at FF. The rest lies between the partition's FF view and its
+  flat netlist.
+* The wrapper-mode held-word bound is 29.4 ps tighter in the check
+  (946.3 against 975.7 ps). The constraints take the least offset between
+  the two trees' means over the corners of the session, which is the FF
+  offset (57.2 ps) in the check and the SS offset (86.7 ps) in sign-off's
+  SS session. The check is the more pessimistic there by design of the
+  constraints; running it one corner per session was not tried.
