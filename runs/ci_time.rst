@@ -220,7 +220,9 @@ Run E shared the machine with a whole sign-off build and two layout runs
 of the same size (15 cores, 48 GB), with one layout stage of four threads
 beside it (load average 4.4 to 6.9). Every step passed in both. The layout
 branch took 517 s in run F, so the function checks (662 s) set the total,
-and the total equals that branch's time.
+and the total equals that branch's time. A later run on ``a7a2abc``, made
+the same way beside the layout stages of a ``make handoff``, passed every
+step in 758 s (function checks 758 s, layout branch 569 s).
 
 Not done: no run was made on an idle machine, and run F's machine is faster
 than run E's in every step by more than the load explains, so the two totals

@@ -168,3 +168,25 @@ top's derates and no common-path credit against the input budget. Release
 changed with the wider ECO, and the top was rebuilt on its new views, so
 its clock tree changed too; which of the two cost the 4 ps was not
 separated.
+
+Two changes were tried against this miss:
+
+* **The top's clock** (``base_dft-cts-x``, a scratch build from
+  ``b3e2862``'s placement). The clock tree stage hung each partition's wrck
+  pins two buffers nearer the root instead of one, to bring the outer
+  partitions' boundary captures earlier. The upper tree then carried the
+  partitions' pin wires: the spine's wrck latency at FF rose from 370 to
+  405 ps, the partitions' registers came later (352 to 421 ps against 340 to
+  382 ps), and setup at SS fell to -19.5 ps after the tree and -12.2 ps
+  after routing (+5.0 ps on ``base_dft-final-11``). The run was stopped
+  before the fill stage and the change was not kept.
+* **The check's reference** (commit ``a7a2abc``). The flat check counted the
+  input budgets from a register that the mean over the flat netlist chose,
+  10.3 ps earlier at FF than the one sign-off takes at the top. The check
+  now takes the top's mean arrivals and reference registers as sign-off
+  does, and reads +7.2 ps on the same end where sign-off reads +11.0 ps
+  (``runs/timer_correlation.rst``). No layout changed.
+
+The layouts and the design files of release 1.2 are those of ``b3e2862``;
+the whole run of ``a7a2abc`` below repeats them from a clean checkout with
+the changed check.
