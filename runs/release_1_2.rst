@@ -2,7 +2,9 @@ Release 1.2 runs
 ================
 
 Release 1.2 widens the partition's lane ECO and adds its slew step
-(``runs/lane_quad_lane_path.rst``). The runs below were made on a machine of
+(``runs/lane_quad_lane_path.rst``), and the flat timing check takes the
+top's mean arrivals and reference registers as sign-off does
+(``runs/timer_correlation.rst``). The runs below were made on a machine of
 15 cores and 48 GB, by ``make signoff SIGNOFF_THREADS=8`` in clean worktrees
 with empty build folders: the layout's stages at 4 threads, each sign-off
 run at 8.
@@ -49,7 +51,7 @@ Runs
      - the top's whole sign-off in that run, after the partition's
      - SIGNOFF OPEN on drc alone (96 markers of M4.W.5 at the turned fail
        log's stubs); levels passes
-   * - ``release-1.2-checks``
+   * - ``checks-b3e2862``
      - ``b3e2862``
      - the project's checks in that run
      - every check passes but ``check-timing``: shift-mode hold at FF
@@ -190,3 +192,37 @@ Two changes were tried against this miss:
 The layouts and the design files of release 1.2 are those of ``b3e2862``;
 the whole run of ``a7a2abc`` below repeats them from a clean checkout with
 the changed check.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_THREADS=8`` ran once more in a clean worktree of
+``a7a2abc`` with an empty build folder and took 5,868 s. Its route, ECO and
+final DEFs of both levels are byte-identical to those of ``b3e2862``'s run
+(sha256 ``44c7f89f...``, ``ed0fce8c...`` and ``c36d0a7b...`` for the
+partition's route and final and the top's final), and every figure of both
+sign-off reports is the same but the bench's simulation time::
+
+   signoff:   handoff: passed
+   signoff:   top-sources-check: passed
+   signoff:   signoff-lane_quad: passed, SIGNOFF PASS lane_quad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   signoff:   signoff-base_dft: FAILED, SIGNOFF OPEN base_dft (not signed off): 27 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff:   check-slvt: passed
+   signoff:   check-skew: passed
+   signoff:   check-timing: passed
+   signoff:   check-ir: passed
+   signoff:   signoff-netlist-sims: passed
+   signoff:   quad-scan-sim: passed
+   signoff:   top-scan-sim: passed
+   signoff:   fourstate: passed
+   signoff: FAIL in signoff-base_dft
+
+The runs are ``lane_quad-signoff-11``, ``base_dft-signoff-10`` and
+``release-1.2-checks``. The flat check's figures: mission and lanetest setup
++3.9 ps at SS and hold +9.3 ps at FF; wrapper setup +20.1 ps; shift hold
++7.2 ps at FF; sampled lanes as in ``b3e2862``'s run. Flat IR 1.98% on VSS
+and 1.75% on VDD at ``u_quad1``, at 1.25 times the power. Skew and SLVT share
+as in ``b3e2862``'s run.
+
+The make target exits 1, since the top is SIGNOFF OPEN on its DRC item
+(``signoff/pending``, ``base_dft:drc``).
