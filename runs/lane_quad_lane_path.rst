@@ -325,7 +325,7 @@ Three reaches were run, each as the ECO stage on the same routed partition
 and judged first by the layout tool's timer and then by sign-off's slack
 check on the final DEF. The 12 um run used a copy of the release 1.1 build
 (route-8) on the machine of that time; its run folder did not survive that
-machine. The 16 um run used the route stage of the release run below, which
+machine. The 16 um run used the route stage of release 1.2's first whole run (``runs/release_1_2.rst``), which
 rebuilt the same route stage from an empty build folder and gave the same
 counts of reserved runs and moved nets for 12 um.
 
@@ -369,7 +369,7 @@ ends, and the lanes there (channel 3's ``phy_tx[329]`` to ``phy_tx[331]``
 at x = 201 um) lose what the inner lanes gain. The ECO takes 12 um.
 
 The 12 um run also left one moved net with a slew over the Liberty's limit,
-which sign-off's electrical check found in the release run below and which
+which sign-off's electrical check found in that run (``lane_quad-signoff-9``) and which
 the trial had not checked (it ran slack alone). The net joins a slew buffer
 to a scan input in channel 2's bitmap (``net7611``, to
 ``u_channel_2.u_bitmap.write_data_q[43]$_DFF_P_/SI``): 158 um of wire before
