@@ -66,8 +66,11 @@ top-handoff`` write one level each.
      - The fuse array's views, written by the project (``views/``)
 
 Each Liberty and SPEF file is written in a session of its own corner, because
-a view written with several corners loaded takes the slow clock-to-output at
-every corner. The Liberty views are timed from constraints without a driving
+a view written with several corners loaded takes another corner's figures:
+with the layout tool of this flow, the first library's voltage and
+temperature and the slow corner's minimum clock period; with other tools, the
+slow clock-to-output at every corner. ``make check-view-corners`` checks each
+level's three views for it (``runs/view_corners.rst``). The Liberty views are timed from constraints without a driving
 cell on the clock ports, so your clock tree's delay to the block's clock pins
 is counted once, in your own timing. The setup and hold checks at the ports
 include the block's derate of 5% (10% on the SRAMs), but the delays of the
@@ -301,8 +304,9 @@ summary:
 #. ``top-sources-check``: the committed bump sources match the floorplan
 #. ``signoff-lane_quad`` and ``signoff-base_dft``: the sign-off command, whole,
    on each level, which passes on SIGNOFF PASS alone
-#. ``check-slvt``, ``check-skew``, ``check-timing``, ``check-ir``: the SLVT
-   share, skew, flat timing and flat IR drop
+#. ``check-slvt``, ``check-skew``, ``check-timing``, ``check-ir``,
+   ``check-view-corners``: the SLVT share, skew, flat timing, flat IR drop,
+   and the corners of each level's timing views
 #. ``signoff-netlist-sims``: the testbench's memory BIST and wrapper access
    runs on the netlists that sign-off wrote from both levels' final DEF, which
    fails if either netlist is older than its DEF

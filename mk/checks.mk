@@ -6,8 +6,9 @@ CHECK_FAULTS := $(CHECKS)/faults
 SIGNOFF_OUT := $(BUILD)/signoff
 PYTHON ?= python3
 
-.PHONY: checks check-views check-skew check-slvt check-timing check-ir netlist-sims \
-	check-faults check-skew-fault check-slvt-fault check-timing-fault check-ir-fault netlist-sims-fault
+.PHONY: checks check-views check-skew check-slvt check-timing check-ir check-view-corners netlist-sims \
+	check-faults check-skew-fault check-slvt-fault check-timing-fault check-ir-fault check-view-corners-fault \
+	netlist-sims-fault
 
 # Run a check's script in the layout tool and show its own lines as they come: $(call check_layout,SCRIPT,LOG)
 check_layout = mkdir -p $(dir $(2)); rm -f $(2); ( $(call layout,$(1),$(2)) ) > /dev/null 2>&1 & run=$$!; \
@@ -213,9 +214,36 @@ netlist-sims-fault: $(SCAN)/cells/cells.f
 		echo "checks: the planted inverter failed every netlist test"; \
 	else echo "checks: FAIL a netlist test passed with the planted inverter"; exit 1; fi
 
+# Each level's hand-off timing views at SS, TT and FF hold their own corner's delays and conditions
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_KIT_LIBS := $(foreach corner,SS TT FF,--kit-$(shell echo $(corner) | tr A-Z a-z) \
+	$(KIT_NLDM)/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_220122.lib.gz)
+view_corners = $(PYTHON) scripts/view_corners.py $(VIEW_KIT_LIBS) --ss $(1)_ss.lib --tt $(1)_tt.lib --ff $(2)
+check-view-corners:
+	@failed=""; for view in $(QUAD_HANDOFF)/lane_quad $(TOP_HANDOFF)/base_dft; do \
+		echo "checks: timing views $${view}_{ss,tt,ff}.lib, each at its own corner"; \
+		$(call view_corners,$${view},$${view}_ff.lib) || failed="$$failed $$(basename $$view)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL views of$$failed"; exit 1; fi
+
+# The same with lane_quad's FF view written from a session that has the SS and FF cells loaded
+check-view-corners-fault:
+	@echo "checks: planted fault, lane_quad's FF view written with the SS and FF cells loaded"
+	@mkdir -p $(CHECK_FAULTS)/views; \
+	export CHECK_QUAD_DB=$(QUAD)/final.odb CHECK_QUAD_SPEF=$(QUAD_VIEW_DIR)/lane_quad.spef CHECK_OUT=$(CHECK_FAULTS)/views; \
+	$(call check_layout,tests/flow/mixed_corner_view.tcl,$(CHECK_FAULTS)/views/mixed.log) || exit 1; \
+	if $(call view_corners,$(QUAD_HANDOFF)/lane_quad,$(CHECK_FAULTS)/views/lane_quad_ff_mixed.lib); then \
+		echo "checks: FAIL the view written with two corners loaded passed"; exit 1; \
+	else echo "checks: the view written with two corners loaded failed the check"; fi
+	@echo "checks: lane_quad's FF view cut off after 1,000 lines, which must fail as unable to run"
+	@head -n 1000 $(QUAD_HANDOFF)/lane_quad_ff.lib > $(CHECK_FAULTS)/views/lane_quad_ff_cut.lib; \
+	$(call view_corners,$(QUAD_HANDOFF)/lane_quad,$(CHECK_FAULTS)/views/lane_quad_ff_cut.lib) | tee $(CHECK_FAULTS)/views/cut.log; \
+	grep -q "FAIL cannot run" $(CHECK_FAULTS)/views/cut.log || { echo "checks: FAIL the cut view was taken"; exit 1; }
+
 # Every check, or every planted fault, each run to its end
-CHECK_TARGETS := check-slvt check-skew check-timing check-ir netlist-sims
-FAULT_TARGETS := check-slvt-fault check-skew-fault check-timing-fault check-ir-fault netlist-sims-fault
+CHECK_TARGETS := check-slvt check-skew check-timing check-ir check-view-corners netlist-sims
+FAULT_TARGETS := check-slvt-fault check-skew-fault check-timing-fault check-ir-fault check-view-corners-fault \
+	netlist-sims-fault
 run_all = passed=0; failed=""; for target in $(1); do \
 		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
 	done; \
