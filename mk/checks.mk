@@ -114,31 +114,35 @@ check-slvt-fault:
 		echo "checks: FAIL the unreadable netlist passed"; exit 1; \
 	else echo "checks: the unreadable netlist failed the check"; fi
 
-# Flat timing of every mode at SS and FF, with the mission lanes and the link hops
+# Flat timing of every mode at SS and at FF, with the mission lanes and the link hops
+# Each corner is timed in a session of its own, with that corner's cells alone, as sign-off times
+# them: with both loaded, the constraints' mean clock arrivals take the least offset over the two
+# corners, and the port budgets differ from sign-off's. $(call timing_run,MODE,DIR,NETLIST,CORNER)
 TIMING := $(CHECKS)/timing
 CHECK_MODES := mission lanetest wrapper shift
-timing_run = $(call check_env,base_dft,$(TOP_SDC_DIR)/$(1).sdc,$(2),$(3)) CHECK_MODE=$(1); \
+CHECK_CORNERS := ss ff
+timing_run = $(call check_env,base_dft,$(TOP_SDC_DIR)/$(1).sdc,$(2),$(3)) CHECK_MODE=$(1) CHECK_CORNERS=$(4); \
 	$(call check_layout,scripts/flat_timing.tcl,$(2)/$(1).log)
 
 check-timing: check-views
-	@failed=""; for mode in $(CHECK_MODES); do \
-		echo "checks: flat timing of base_dft with its four partitions in $$mode mode at SS and FF"; \
+	@failed=""; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		echo "checks: flat timing of base_dft with its four partitions in $$mode mode at $$corner"; \
 		start=$$(date +%s); \
-		( $(call timing_run,$$mode,$(TIMING),$(QUAD_CHECK_NETLIST)) ) || failed="$$failed $$mode"; \
-		echo "checks: $$mode mode took $$(( $$(date +%s) - start )) s"; \
-	done; \
+		( $(call timing_run,$$mode,$(TIMING)/$$corner,$(QUAD_CHECK_NETLIST),$$corner) ) || failed="$$failed $$mode/$$corner"; \
+		echo "checks: $$mode mode at $$corner took $$(( $$(date +%s) - start )) s"; \
+	done; done; \
 	echo "checks: reports in $(TIMING)"; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL negative slack in$$failed"; exit 1; fi
 
-# Mission timing with one lane of the partition slowed by six buffers at its input cell, in a copy,
+# Mission timing at SS with one lane of the partition slowed by six buffers at its input cell, in a copy,
 # beside the same lane unchanged
 TIMING_FAULT_LANE := phy_rx[0]
 check-timing-fault: check-views
 	@echo "checks: planted fault, lane $(TIMING_FAULT_LANE) slowed at its input cell in a copy of $(QUAD_CHECK_NETLIST)"
 	@$(PYTHON) scripts/plant_fault.py delay $(QUAD_CHECK_NETLIST) $(CHECK_FAULTS)/timing/lane_quad.v \
 		--connected-to '$(TIMING_FAULT_LANE)' --pin A --stages 6
-	@( $(call timing_run,mission,$(CHECK_FAULTS)/timing/clean,$(QUAD_CHECK_NETLIST)) ); \
-	( $(call timing_run,mission,$(CHECK_FAULTS)/timing/planted,$(CHECK_FAULTS)/timing/lane_quad.v) ); planted=$$?; \
+	@( $(call timing_run,mission,$(CHECK_FAULTS)/timing/clean,$(QUAD_CHECK_NETLIST),ss) ); \
+	( $(call timing_run,mission,$(CHECK_FAULTS)/timing/planted,$(CHECK_FAULTS)/timing/lane_quad.v,ss) ); planted=$$?; \
 	clean_slack=$$(awk '$$2 == "$(TIMING_FAULT_LANE)" { print $$4 }' $(CHECK_FAULTS)/timing/clean/lanes.rpt); \
 	planted_slack=$$(awk '$$2 == "$(TIMING_FAULT_LANE)" { print $$4 }' $(CHECK_FAULTS)/timing/planted/lanes.rpt); \
 	echo "checks: lane from $(TIMING_FAULT_LANE), setup slack at SS: $$clean_slack ps unchanged, $$planted_slack ps planted"; \

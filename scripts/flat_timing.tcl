@@ -1,4 +1,4 @@
-# Flat timing of the block in one mode at SS and FF
+# Flat timing of the block in one mode at SS and FF, or at the one corner of the session
 
 source scripts/linked_design.tcl
 set mode $::env(CHECK_MODE)
@@ -22,7 +22,7 @@ proc ps {seconds} {
 
 # Report the worst and total negative slack of each scene
 set figures [list mode $mode]
-foreach scene {ss ff} {
+foreach scene $::check_scenes {
     set handle [sta::find_scene $scene]
     foreach {side check} {max setup min hold} {
         set worst [ps [sta::worst_slack_scene $handle $side]]
@@ -38,10 +38,15 @@ foreach {side check} {max setup min hold} {
     report_checks -path_delay $side -group_path_count 100 -format end > $out_dir/$mode.${check}_ends.rpt
 }
 
-# Slack of the worst path that matches, setup at SS and hold at FF, with its ends
+# Slack of the worst path that matches, setup at SS and hold at FF, with its ends, each empty
+# where the session lacks its corner
 proc path_slacks {args} {
     set found {}
     foreach {scene side} {ss max ff min} {
+        if {$scene ni $::check_scenes} {
+            lappend found - - -
+            continue
+        }
         set path [lindex [find_timing_paths {*}$args -path_delay $side -scenes $scene -sort_by_slack] 0]
         if {$path eq ""} {
             lappend found "" "" ""
@@ -73,10 +78,11 @@ if {$mode eq "mission"} {
                 puts "checks: timing lane $kind $from to $to: FAIL no path"
                 continue
             }
-            set line [format "%-8s %-13s %-13s %9.1f %9.1f" $kind $from $to $setup $hold]
+            set line [format "%-8s %-13s %-13s %9s %9s" $kind $from $to $setup $hold]
             puts $channel $line
-            puts "checks: timing lane $line[expr {$setup < 0 || $hold < 0 ? "  FAIL" : ""}]"
-            if {$setup < 0 || $hold < 0} { lappend failures "lane $from to $to" }
+            set missed [expr {($setup ne "-" && $setup < 0) || ($hold ne "-" && $hold < 0)}]
+            puts "checks: timing lane $line[expr {$missed ? "  FAIL" : ""}]"
+            if {$missed} { lappend failures "lane $from to $to" }
         }
     }
     close $channel
@@ -98,6 +104,7 @@ if {$mode ne "shift"} {
                 continue
             }
             foreach {check scene slack from to} [list setup ss $setup $setup_from $setup_to hold ff $hold $hold_from $hold_to] {
+                if {$scene ni $::check_scenes} continue
                 set line [format "%-14s %-5s at %s %8.1f ps  %s to %s" $hop $check $scene $slack $from $to]
                 puts $channel $line
                 puts "checks: timing link $line[expr {$slack < 0 ? "  FAIL" : ""}]"
@@ -113,4 +120,4 @@ set channel [open $out_dir/$mode.figures w]
 foreach {key value} $figures { puts $channel "$key $value" }
 close $channel
 if {[llength $failures]} { error "checks: negative slack in $mode mode: [join [lrange $failures 0 9] {, }]" }
-puts "checks: timing of $mode mode met at SS and FF"
+puts "checks: timing of $mode mode met at [join [string toupper $::check_scenes] { and }]"

@@ -1,20 +1,32 @@
-# Netlists of one level or of the whole block, linked for timing at SS and FF
+# Netlists of one level or of the whole block, linked for timing at SS and FF, or at the one
+# corner that CHECK_CORNERS names (ss or ff)
 
 set_thread_count 4
 source flow/common/corners.tcl
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set design $::env(CHECK_DESIGN)
+set ::check_scenes [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : {ss ff}}]
+if {![llength $::check_scenes] || [llength [lsearch -all -inline -not -regexp $::check_scenes {^(ss|ff)$}]]} {
+    error "checks: CHECK_CORNERS is {$::check_scenes}, where ss, ff or both are known"
+}
 
-# Read both corners' cells, the top's macros and the fuse array's views
-foreach file [concat [corner_liberty_files SS] [lrange [corner_liberty_files FF] 0 end-1]] {
-    read_liberty $file
-}
+# Read the corners' cells, the top's macros and the fuse array's views
+# A session of one corner reads that corner's cells alone, as sign-off times each corner.
 set top_macros [list $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x64.lib]
-foreach file [concat $top_macros views/rfuse_64x16_ss.lib views/rfuse_64x16_ff.lib] {
-    read_liberty $file
+set read_files {}
+foreach scene $::check_scenes {
+    set scene_libs($scene) [concat [corner_liberty_files [string toupper $scene]] $top_macros views/rfuse_64x16_$scene.lib]
+    foreach file $scene_libs($scene) {
+        if {$file ni $read_files} {
+            read_liberty $file
+            lappend read_files $file
+        }
+    }
 }
-define_scene ss -liberty [concat [corner_liberty_files SS] $top_macros views/rfuse_64x16_ss.lib]
-define_scene ff -liberty [concat [corner_liberty_files FF] $top_macros views/rfuse_64x16_ff.lib]
+foreach scene $::check_scenes {
+    define_scene $scene -liberty $scene_libs($scene)
+}
+puts "checks: timing scenes $::check_scenes"
 
 # Print where each level's views came from
 foreach file [split [string trim $::env(CHECK_SOURCES)]] {
@@ -38,7 +50,9 @@ puts "checks: linked $design with [sta::network_leaf_instance_count] cells[expr 
 # Read the parasitics of each level at each corner, a partition's once for each copy
 proc read_level_parasitics {ss_file ff_file path} {
     set where [expr {$path eq "" ? {} : [list -path $path]}]
-    if {$ss_file eq $ff_file} {
+    if {[llength $::check_scenes] == 1} {
+        read_spef {*}$where [expr {$::check_scenes eq "ss" ? $ss_file : $ff_file}]
+    } elseif {$ss_file eq $ff_file} {
         read_spef {*}$where $ss_file
     } else {
         read_spef {*}$where -corner ss $ss_file
@@ -84,6 +98,10 @@ proc flat_helpers {} {
         list -clock $clock -reference_pin $::flat_reference($clock)
     }
     proc ::mean_clock_arrival {clock {corner ""}} {
+        # A session of one corner asks without naming it
+        if {$corner eq "" && [llength $::check_scenes] == 1} {
+            set corner $::check_scenes
+        }
         if {$corner eq "" || ![info exists ::flat_mean($clock,$corner)]} {
             return [::flat_helper_mean_clock_arrival $clock $corner]
         }
@@ -102,8 +120,8 @@ proc flat_clock_arrival {clock pin scene} {
     expr {($early + $late) / 2.0}
 }
 
-# The top's register nearest, at both scenes, the mean over the top's registers and the
-# partitions' pins of the clock
+# The top's register nearest, at each scene of the session, the mean over the top's registers
+# and the partitions' pins of the clock
 proc flat_top_reference {clock quads} {
     set sinks {}
     foreach pin [all_registers -clock_pins -clock $clock] {
@@ -115,7 +133,7 @@ proc flat_top_reference {clock quads} {
         lappend sinks [get_pins $quad/$clock] 0
     }
     set arrivals {}
-    foreach scene {ss ff} {
+    foreach scene $::check_scenes {
         set total 0.0
         set count 0
         foreach {pin register} $sinks {
@@ -131,8 +149,13 @@ proc flat_top_reference {clock quads} {
     }
     set best ""
     foreach {pin register} $sinks {
-        if {!$register || ![dict exists $arrivals $pin ss] || ![dict exists $arrivals $pin ff]} continue
-        set off [expr {max(abs([dict get $arrivals $pin ss] - $mean(ss)), abs([dict get $arrivals $pin ff] - $mean(ff)))}]
+        if {!$register} continue
+        set off 0.0
+        foreach scene $::check_scenes {
+            if {![dict exists $arrivals $pin $scene]} { set off "" ; break }
+            set off [expr {max($off, abs([dict get $arrivals $pin $scene] - $mean($scene)))}]
+        }
+        if {$off eq ""} continue
         set name [get_full_name $pin]
         if {$best eq "" || $off < $best_off || ($off == $best_off && $name < $best_name)} {
             lassign [list $pin $off $name] best best_off best_name
@@ -166,7 +189,7 @@ try {
 }
 foreach clock {core_clk wrck} {
     if {[info exists ::flat_reference($clock)]} {
-        foreach scene {ss ff} {
+        foreach scene $::check_scenes {
             if {[info exists ::flat_mean($clock,$scene)]} {
                 puts [format "checks: mean arrival of %s at %s over the top's registers and partition pins: %.1f ps" $clock $scene $::flat_mean($clock,$scene)]
             }
