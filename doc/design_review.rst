@@ -243,7 +243,9 @@ through the same way.
        constraints' mean arrivals and reference registers over the top's
        own registers and the partitions' pins, as sign-off sees the top, so
        the lane inputs' shift-mode hold reads within 3.8 ps of sign-off
-       where it read 12.6 ps below.
+       where it read 12.6 ps below; timed one corner a session, as sign-off
+       times, within 2.5 ps, and the wrapper mode's held-word bound within
+       2.4 ps where it was 29.4 ps tighter.
      - ``runs/timer_correlation.rst``; ``make check-timing`` on the databases
        of releases 1.1 and 1.2
    * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split

@@ -226,3 +226,39 @@ as in ``b3e2862``'s run.
 
 The make target exits 1, since the top is SIGNOFF OPEN on its DRC item
 (``signoff/pending``, ``base_dft:drc``).
+
+The run on a new machine
+------------------------
+
+The machine was replaced (Debian 13.6 in place of the earlier image, 15
+cores and 48 GB as before; the same versions of the four tools in
+``tools/README.rst`` and of the sign-off command, 1.6d). ``make signoff
+SIGNOFF_THREADS=8`` ran in ``/work/main`` at ``5aa0d24`` (release 1.2's
+files, with only records changed since ``c887a9c``) with an empty build
+folder and took 7,080 s. The route, ECO and final DEFs of both levels are
+byte-identical to the release run's (sha256 ``44c7f89f...``, ``ed0fce8c...``
+and ``c36d0a7b...``), and so are the sign-off figures::
+
+   signoff:   handoff: passed
+   signoff:   top-sources-check: passed
+   signoff:   signoff-lane_quad: passed, SIGNOFF PASS lane_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff:   signoff-base_dft: FAILED, SIGNOFF OPEN base_dft (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff:   check-slvt: passed
+   signoff:   check-skew: passed
+   signoff:   check-timing: passed
+   signoff:   check-ir: passed
+   signoff:   signoff-netlist-sims: passed
+   signoff:   quad-scan-sim: passed
+   signoff:   top-scan-sim: passed
+   signoff:   fourstate: passed
+   signoff: FAIL in signoff-base_dft
+
+The lock check, not applicable in the release run's clean worktree, ran here
+and passed at both levels, so each level counts 28 checks passed. The runs
+are ``lane_quad-signoff-12`` (setup +0.046 ps, hold +9.27 ps, IR 0.415%,
+39.86 mW) and ``base_dft-signoff-11`` (setup +5.2 ps, hold +11.0 ps, IR
+1.170%, 174.6 mW, 96 markers of M4.W.5 in 242 of 1,210 windows). The
+project's checks gave the release run's figures. On these databases the new
+views' corner check (``runs/view_corners.rst``) and the flat timing check
+one corner a session (``runs/timer_correlation.rst``) were run after this
+run, from the commits that add them.

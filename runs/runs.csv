@@ -71,3 +71,5 @@ base_dft-signoff-9,2026-12-22,b3e2862,whole sign-off of final-11 in make signoff
 base_dft-cts-x,2026-12-22,working tree on b3e2862,clock tree to routing with the partitions' wrck pins two buffers nearer the root (stopped before fill: setup -19.5 ps after the tree and -12.2 ps after routing; not kept),-12.2,,0.9,0,,114306
 lane_quad-signoff-11,2026-12-22,a7a2abc,whole sign-off of route-10 rebuilt byte-identical in make signoff (PASS),0.0,0.0,9.3,,0,19132
 base_dft-signoff-10,2026-12-22,a7a2abc,whole sign-off of final-11 rebuilt byte-identical in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
+lane_quad-signoff-12,2026-12-22,5aa0d24,whole sign-off of route-10 rebuilt byte-identical on a new machine in make signoff (PASS),0.0,0.0,9.3,,0,19132
+base_dft-signoff-11,2026-12-22,5aa0d24,whole sign-off of final-11 rebuilt byte-identical on a new machine in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306

@@ -228,3 +228,75 @@ What is left between the two:
   offset (57.2 ps) in the check and the SS offset (86.7 ps) in sign-off's
   SS session. The check is the more pessimistic there by design of the
   constraints; running it one corner per session was not tried.
+
+One corner a session
+--------------------
+
+``make check-timing`` now times each mode in two layout-tool sessions, one
+with the SS cells alone and one with the FF cells alone (``CHECK_CORNERS``
+in ``scripts/linked_design.tcl``), as sign-off times each corner, and writes
+each session's reports into ``build/checks/timing/ss`` and ``ff``. Two
+things followed the corners of a session before:
+
+* The held-word bound of wrapper and mission modes (``base_dft.sdc``) takes
+  the least offset between the two trees' mean arrivals over the session's
+  corners. With both corners loaded that was the FF offset.
+* The top's reference register was the one nearest the mean at both
+  corners, where each of sign-off's sessions takes the one nearest at its
+  own corner.
+
+In a one-corner session the constraints ask for the mean arrival without
+naming a corner; ``linked_design.tcl`` then answers with the top's measured
+mean of that corner. A first run without that answer took the helper's mean
+over the flat netlist and gave a bound of 951.5 ps; it was not kept.
+
+The same databases as the release run of ``runs/release_1_2.rst`` (section
+"The run on a new machine"), sign-off from ``base_dft-signoff-11``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Both corners in one session
+     - One corner a session
+     - Sign-off
+   * - wrapper, setup at SS, ``tsv_rx[417]`` into ``u_quad1``'s
+       ``capture_q[32]``
+     - +20.1 (bound 946.3)
+     - +47.1 (bound 973.3)
+     - +39.7 (to the partition's pin; bound 975.7)
+   * - shift, hold at FF, ``tsv_rx[1279]`` into ``u_quad3``'s
+       ``shift_q[62]``
+     - +7.2
+     - +8.5
+     - +11.0 (to the partition's pin)
+   * - mission, setup at FF, worst
+     - +59.5
+     - +39.0 (``phy_rx[1214]`` to ``tsv_tx[1215]``)
+     - +40.8
+   * - mission, setup at SS, worst
+     - +3.9
+     - +3.9 (``phy_rx[830]`` to ``tsv_tx[831]``)
+     - +5.2
+   * - shift, setup at FF, worst
+     - +1,384.0
+     - +1,361.8
+     - +1,367.8
+   * - wrapper, setup at FF, worst
+     - +227.8
+     - +227.8
+     - +221.9
+
+Every mode still passes, the sampled lanes read as before (setup +7.7 to
++16.4 ps at SS, hold +38.3 to +41.0 ps at FF), and the planted slow lane,
+now timed in an SS session, still fails (-162.5 ps against +15.7 ps). The
+skew check shares the script and keeps both corners in one session; its
+figures are unchanged. The four modes take about five minutes in all, as
+before.
+
+What is left between the check and sign-off: the held-word bound differs
+by 2.4 ps, the difference between the check's means (525.9 and 441.7 ps at
+SS) and sign-off's (530.2 and 443.5 ps). The wrapper path now reads 7.4 ps
+above sign-off's worst wrapper figure, which ends at the partition's pin on
+its timing view; the shift hold reads 2.5 ps below. Both lie between the
+partition's view and its flat netlist, and were not traced further.
