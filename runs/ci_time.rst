@@ -224,6 +224,11 @@ and the total equals that branch's time. A later run on ``a7a2abc``, made
 the same way beside the layout stages of a ``make handoff``, passed every
 step in 758 s (function checks 758 s, layout branch 569 s).
 
-Not done: no run was made on an idle machine, and run F's machine is faster
-than run E's in every step by more than the load explains, so the two totals
-do not compare one change alone.
+A run on an idle machine (nothing else running), on ``c3c81e7`` in a fresh
+clone with an empty build folder and an empty HOME, through ``.ci/run``,
+passed every step in 736 s; its function checks set the total (735 s), and
+the base_dft early sign-off took 143 s. That machine is the Debian 13.6 one
+of ``runs/release_1_2.rst`` (section "The run on a new machine").
+
+Run F's machine is faster than run E's in every step by more than the load
+explains, so the two totals do not compare one change alone.
