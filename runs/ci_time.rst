@@ -108,9 +108,9 @@ What was not checked
 --------------------
 
 No serial run was made on ``a800a22``, so the before column comes from a
-different commit and another load on the machine. The lock check had no
-``../shared/lock`` beside the worktree and reported N/A, as it did in the run
-on ``03d5c73``.
+different commit and another load on the machine. The lock check found no
+locked limits beside the worktree to compare with and reported N/A, as it did
+in the run on ``03d5c73``.
 
 Failure handling was tested on a scratch build folder. With the sign-off
 command replaced by ``false``, the function step failed at once, the

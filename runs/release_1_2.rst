@@ -157,7 +157,8 @@ The flat check's misses in shift mode at FF::
    u_quad3/u_channel_2.u_boundary.shift_q[120]/D  -0.08
 
 These are the lane inputs' capture branches of the east partition, the ends
-of the milestone's shift-mode hold finding. The input budget counts from the
+of the earlier shift-mode hold finding at the outer partitions' boundary
+captures. The input budget counts from the
 top's reference arrival of wrck (281.4 ps at FF). The capture register's
 clock comes at 348.4 ps with the late derate, 67.0 ps after the reference,
 and with 8 ps of uncertainty and 6.2 ps of hold time the capture asks
