@@ -73,3 +73,5 @@ lane_quad-signoff-11,2026-12-22,a7a2abc,whole sign-off of route-10 rebuilt byte-
 base_dft-signoff-10,2026-12-22,a7a2abc,whole sign-off of final-11 rebuilt byte-identical in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
 lane_quad-signoff-12,2026-12-22,5aa0d24,whole sign-off of route-10 rebuilt byte-identical on a new machine in make signoff (PASS),0.0,0.0,9.3,,0,19132
 base_dft-signoff-11,2026-12-22,5aa0d24,whole sign-off of final-11 rebuilt byte-identical on a new machine in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
+lane_quad-signoff-13,2026-12-22,e8180c7,whole sign-off of route-10 rebuilt byte-identical in make signoff of release 1.3 (PASS),0.0,0.0,9.3,,0,19132
+base_dft-signoff-12,2026-12-22,e8180c7,whole sign-off of final-11 rebuilt byte-identical in make signoff of release 1.3 after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
