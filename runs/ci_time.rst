@@ -229,6 +229,10 @@ clone with an empty build folder and an empty HOME, through ``.ci/run``,
 passed every step in 736 s; its function checks set the total (735 s), and
 the base_dft early sign-off took 143 s. That machine is the Debian 13.6 one
 of ``runs/release_1_2.rst`` (section "The run on a new machine").
+On the machine of release 1.3's run, idle too, ``.ci/run`` of ``2364630`` in a
+fresh clone with an empty build folder and an empty HOME passed every step in
+759 s, the function checks again setting the total, and the base_dft early
+sign-off took 142 s.
 
 Run F's machine is faster than run E's in every step by more than the load
 explains, so the two totals do not compare one change alone.
