@@ -5,12 +5,11 @@ The plan in ``doc/spec.rst`` was reviewed against the requirements before
 design work. Each row below is a case that failed in the plan as written,
 worked through step by step, with the fix that the specification now carries
 and the test or run that covers it. Bench runs are named by their plusargs
-(``test=...``), the project's own checks by their make targets. A cell marked
-planned names a run that does not exist yet. Whether each run passes today
-stands in the README and in ``signoff/pending``. The change in row S7
-turned the plan's floorplan around, so it was reviewed the same way, from the
-requirements and the specification alone, and rows S8 to S13 are that
-review's findings. Rows C1 to C5 are the findings of the first sign-off runs
+(``test=...``), the project's own checks by their make targets. Whether
+each run passes today stands in the README and in ``signoff/pending``. The
+change in row S7 turned the plan's floorplan around, so it was reviewed the
+same way, from the requirements and the specification alone, and rows S8 to
+S13 are that review's findings. Rows C1 to C5 are the findings of the first sign-off runs
 of both levels (``lane_quad-signoff-5`` and ``base_dft-signoff-4``), worked
 through the same way.
 
@@ -98,8 +97,8 @@ through the same way.
      - serious
      - The top balances to the partitions' registers through the clock latency
        of each partition's timing view, and skew is judged flat.
-     - Flat skew script at SS and FF on the routed top, and flat timing of the
-       link hops (planned)
+     - ``make check-skew`` at SS and FF and ``make check-timing`` on the
+       signed-off databases (``release-1.3-checks``)
    * - **R10** A die two bumps tall gives each rail one bump per 4,320 um2 at
        about 1.9 W/mm2, so the top's grid could not meet the share of the IR
        limit that the plan first gave it.
@@ -108,8 +107,8 @@ through the same way.
        power. M8 and M9 as wide and dense as the rules allow, sources under
        each bump, and an early analysis of the top grid at its floorplan.
      - Early IR run of the top grid at its floorplan
-       (``runs/base_dft_early_ir.rst``), then sign-off IR at both levels and
-       the flat IR script (planned)
+       (``runs/base_dft_early_ir.rst``), sign-off IR of both levels
+       (``lane_quad-signoff-10``, ``base_dft-signoff-9``) and ``make check-ir``
    * - **R11** Utilization had two meanings. The plan's figure excludes the
        macros, while the sign-off figure counts them over the core.
      - minor
@@ -128,7 +127,7 @@ through the same way.
      - minor
      - The SLVT bound is counted over all cells of the block, flat, with each
        level's share reported.
-     - SLVT share script (planned)
+     - ``make check-slvt`` on the signed-off netlists
    * - **S1** At a bin size of 3 with a read-to-write distance of 3, each
        bitmap write fell on the cycle of the next read of the single-port
        SRAM.
@@ -149,7 +148,8 @@ through the same way.
      - serious
      - The shift mode leaves ``scan_en`` free, so capture and shift are both
        timed on ``wrck`` without asynchronous groups between the trees.
-     - Early sign-off of the shift mode in CI; sign-off timing of the shift mode at SS and FF on the routed levels (planned)
+     - Early sign-off of the shift mode in CI; sign-off timing of the shift
+       mode at SS and FF (``lane_quad-signoff-10``, ``base_dft-signoff-9``)
    * - **S4** After a short run the bitmap still showed entries of an earlier
        run, and the last partial bin of a run was never written.
      - serious
@@ -247,7 +247,7 @@ through the same way.
        times, within 2.5 ps, and the wrapper mode's held-word bound within
        2.4 ps where it was 29.4 ps tighter.
      - ``runs/timer_correlation.rst``; ``make check-timing`` on the databases
-       of releases 1.1 and 1.2
+       of releases 1.1, 1.2 and 1.3
    * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split
        left 30 ps, and the split itself assumed 17 ps for the locked driver
        that the top times at 3.8 ps, so the top missed 109 ps port to port by
@@ -299,7 +299,8 @@ through the same way.
      - serious
      - The kit's own LEF, and a stub via of the design's own written as each
        net's routed wire, with the SRAM on the M4 tracks. The stub breaks the
-       flow's deck (76 markers of M4.W.5), and no M4 shape on the turned pins
+       flow's deck (96 markers of M4.W.5 in the windows of
+       ``base_dft-signoff-12``), and no M4 shape on the turned pins
        meets the deck and the LEF together, so the item stays open.
      - ``runs/base_dft_fail_log_access.rst``; sign-off routing, LVS and
        parasitics of the top; ``signoff/pending``
