@@ -109,6 +109,7 @@ through the same way.
      - Early IR run of the top grid at its floorplan
        (``runs/base_dft_early_ir.rst``), sign-off IR of both levels
        (``lane_quad-signoff-10``, ``base_dft-signoff-9``) and ``make check-ir``
+       (``release-1.3-checks``)
    * - **R11** Utilization had two meanings. The plan's figure excludes the
        macros, while the sign-off figure counts them over the core.
      - minor
@@ -127,7 +128,7 @@ through the same way.
      - minor
      - The SLVT bound is counted over all cells of the block, flat, with each
        level's share reported.
-     - ``make check-slvt`` on the signed-off netlists
+     - ``make check-slvt`` on the signed-off netlists (``release-1.3-checks``)
    * - **S1** At a bin size of 3 with a read-to-write distance of 3, each
        bitmap write fell on the cycle of the next read of the single-port
        SRAM.
@@ -188,7 +189,7 @@ through the same way.
        with a mirrored and a turned SRAM
    * - **S8** (review of S7) With the partition at 219.8 x 88.6 um, four
        partitions and four channels take 918 um and the turned fail-log SRAM
-       170.6 um with its halos, so the plan's die of about 970 x 90 um could
+       170.6 um with the plan's 2 um halos, so the plan's die of about 970 x 90 um could
        not hold the top, and a strip of 0.7 um could not hold the lane port
        cells.
      - serious
@@ -213,17 +214,20 @@ through the same way.
    * - **S11** (review of S7) No figure showed the pass-through closing at the
        new height of 87.5 um.
      - moderate
-     - The routed lane takes 78 ps pin to pin (83.5 ps from the input's
-       external delay) against the partition's 79 ps, and the spec points to
-       the run records.
+     - The spec points to the run records. The first routed lane took 78 ps
+       pin to pin against the partition's share of 79 ps then, and the
+       signed-off partition meets its share of 82 ps (row C2) by 0.05 ps on
+       the worst lane output.
      - ``runs/lane_quad_route.rst``, sign-off timing of the partition
+       (``lane_quad-signoff-10``)
    * - **S12** (review of S7) Figures a verifier needs were missing: strap
        widths, the edge pins' layer, the voltage of the IR percentages, the
        south edge's 192 pins, and where a mirrored copy keeps its pins on the
        top's tracks.
      - minor
      - The spec states them.
-     - Review of the spec
+     - None: a fix of the text, in ``doc/spec.rst`` (Floorplan, Power and IR
+       drop)
    * - **S13** (review of S7) The top's IR reasoning used the old die height
        and the partition power estimated before synthesis.
      - minor

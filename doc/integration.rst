@@ -68,9 +68,10 @@ top-handoff`` write one level each.
 Each Liberty and SPEF file is written in a session of its own corner, because
 a view written with several corners loaded takes another corner's figures:
 with the layout tool of this flow, the first library's voltage and
-temperature and the slow corner's minimum clock period; with other tools, the
-slow clock-to-output at every corner. ``make check-view-corners`` checks each
-level's three views for it (``runs/view_corners.rst``). The Liberty views are timed from constraints without a driving
+temperature and the slow corner's minimum clock period.
+``make check-view-corners`` checks each level's three views for it
+(``runs/view_corners.rst``). The Liberty views are timed from constraints
+without a driving
 cell on the clock ports, so your clock tree's delay to the block's clock pins
 is counted once, in your own timing. The setup and hold checks at the ports
 include the block's derate of 5% (10% on the SRAMs), but the delays of the
@@ -272,8 +273,8 @@ The ``.scan`` file holds one record a line, with fields separated by spaces:
 
 The segments and lockup latches of a chain follow in shift order after its
 ``chain`` record. The ``_scan.order`` file gives every flop's chain, its
-position from the scan input and its instance. In ``base_dft-final-5`` the top has
-18 chains: chains 0 to 7 pass ``u_quad1`` and then ``u_quad0``, chains 8 to 15
+position from the scan input and its instance. In ``base_dft-final-11`` the
+top has 18 chains: chains 0 to 7 pass ``u_quad1`` and then ``u_quad0``, chains 8 to 15
 pass ``u_quad2`` and then ``u_quad3``, and chains 16 and 17 hold the spine's
 1,539 flops. The partition chains hold 2,174 or 2,176 flops and the spine
 chains 769 and 770, 36,343 in all. Partition chains 4 to 7 run on the core
@@ -320,5 +321,17 @@ command's output beside them. The netlist simulation logs are in
 ``build/checks/sims/``.
 
 The block is not signed off. The README gives the status of both levels, and
-``signoff/pending`` lists each open item with its figure and cause. Until the
-README reports the block signed off, treat the views as preliminary.
+``signoff/pending`` lists each open item with its figure and cause. Two items
+are open:
+
+* ``base_dft:drc``: 96 markers of the flow deck's M4.W.5 rule (44 nm M4
+  width) at the stubs that reach the turned fail log's pins, in the windows
+  that the deck drew (``base_dft-signoff-9``, repeated as
+  ``base_dft-signoff-12``). Sign-off's routing, LVS and parasitics checks
+  pass them.
+* ``sram_power``: the sign-off command counts each SRAM at its Liberty power
+  (3.16 to 3.20 mW) and cannot count it lower, at its figure of 2.4, 1.2 or
+  2.0 mW, so every IR drop given is an upper bound.
+
+Until the README reports the block signed off, treat the views as
+preliminary.

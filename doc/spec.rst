@@ -555,8 +555,9 @@ least 37 ps at FF over the inverter at every point of that range. The
 captures have about 490 ps of setup slack, which covers the up to 104 ps it
 adds at SS. The measured figures are in ``runs/``.
 
-One lane of each kind (plain, shifted, spare) is timed at the first
-placement, before the floorplan is fixed.
+One lane of each kind (plain, shifted, spare) was timed at the first
+placement, before the floorplan was fixed
+(``runs/lane_quad_first_placement.rst``).
 
 Other paths carry more margin:
 
@@ -742,14 +743,15 @@ them by stacked vias.
 
 No via of the kit fits on a pin of the turned fail log, because its M4 pad
 leaves the 24 nm pin and meets the obstruction of the whole macro. The router
-therefore works on a run-time copy of its LEF with every pin widened by 36 nm
-each way along the pin edge, and its patches on the 92 pins break the M4
-rules of the kit's own LEF (shorts to the obstruction, minimum area and
-spacing). Stubs of M4 drawn outside the macro, with a via of the design's own
-on each, passed the sign-off routing and LVS checks, but left 35 of the fail
-log's nets with no connection in the extracted parasitics, so that no timing
-check could run; they were taken out again. The fail log's pin access stays
-open: a memory whose pins can be entered when turned, or a die at least
+therefore works on the kit's own LEF, and each of the 92 pins is reached
+through a via of the design's own, written as the net's routed wire: its M4
+covers the pin and runs 71 nm straight out of the edge, and its cut stands
+outside the macro. Sign-off's routing, LVS and parasitics checks pass this
+access. The stub's M4 is 24 nm wide the wrong way, which breaks the flow
+deck's 44 nm rule M4.W.5, and no M4 shape on a turned 24 nm pin meets that
+deck, the kit LEF's width table, RECTONLY and the obstruction together
+(``runs/base_dft_fail_log_access.rst``). The fail log's DRC therefore stays
+open. A memory whose pins can be entered when turned, or a die at least
 170 um high, would close it.
 
 Clock tree and skew
@@ -760,12 +762,12 @@ The top's tree is balanced to the partitions' registers, not to their clock
 pins, using the clock latency in each partition's timing view. The tree
 builder balances a partition's pins against the least latency of its view, and
 so left the partitions' registers about 30 ps after the spine's at SS, so the
-top then hangs each partition's clock pins one buffer nearer the root. On the
-release layout the layout tool reads, at SS, the partitions' core_clk
-registers at 443 to 491 ps against the spine's 470 to 523 ps, and their wrck
+top then hangs each partition's clock pins one buffer nearer the root. On
+release 1.0's layout (``runs/release.rst``) the layout tool read, at SS, the
+partitions' core_clk registers at 443 to 491 ps against the spine's 470 to 523 ps, and their wrck
 registers at 504 to 527 ps against the spine's 549 to 552 ps. The partitions'
-wrck registers thus sample about 35 ps before the spine's mean arrival, which
-costs the lane inputs' held-word bound at the top about 54 ps against the
+wrck registers thus sampled about 35 ps before the spine's mean arrival, which
+cost the lane inputs' held-word bound at the top about 54 ps against the
 partition's own reading. The partition's lane ECO therefore gives a lane
 input whose capture has under 60 ps of slack alone a faster flavour on the
 cells of its capture branch after the delay cell. The top's own
@@ -813,9 +815,9 @@ the lanes static or on ``wrck``. ``runs/power_virus.rst`` shows how you
 measure their windows on the same netlist.
 
 A lane_quad was estimated at about 26 mW before synthesis. Sign-off's power
-analysis of the routed partition at the workload gives 27.0 mW for its cells
-(1.4 W/mm2 of its die) and 12.7 mW for its four SRAMs as their Liberty gives
-them, 39.7 mW in all. Every percentage of drop below is of the 0.7 V supply of
+analysis of the routed partition at the workload gives 39.9 mW in all
+(``lane_quad-signoff-10``), of which 12.7 mW are its four SRAMs as their
+Liberty gives them and 27.2 mW its cells (1.4 W/mm2 of its die). Every percentage of drop below is of the 0.7 V supply of
 the typical corner, at which sign-off analyses power.
 
 Static IR drop must stay within 3% per rail at 1.25 times that power, flat.
@@ -863,11 +865,14 @@ with the partition's M6 pins and with M8. The M8 and M9 straps are as wide and d
 their rules allow, and the sources of the IR analysis are the points on the M9
 straps under each bump. The top grid is analysed early, at its floorplan with
 the partitions' power from their own sign-off run (or the estimate before
-there is one), to check the share before routing. Hot spots are
-expected at the comparators, where 384 comparators and counters per partition
-switch in each cycle. They are cleared with added straps, vias and spread clock
-buffers, with all modes kept closed, and each level's worst drop is recorded
-in ``runs/`` before and after.
+there is one), to check the share before routing. The plan expected hot
+spots at the comparators, where 384 comparators and counters per partition
+switch in each cycle. The partition's worst drop sits at clock buffers instead
+(``clkbuf_0__009223_`` in ``lane_quad-signoff-10``), and the top's at the
+middle of a partition's M6 pins between the two bump rows. There the drop
+fell from 2.28% to 1.17% on VSS once each SRAM counted at its view's power
+alone and M7 straps stood every 1.8 um over the partitions
+(``runs/base_dft_ir.rst``, with each level's worst drop before and after).
 
 Test
 ----

@@ -119,7 +119,7 @@ partition's branch ran to its end and CI failed. With synthesis replaced by
 
 Running the partition's early sign-off before its fault and equivalence
 checks would take those two steps off the longer branch when the function
-checks end first. This was not tried.
+checks end first. That came next, in the section below.
 
 Early sign-off on 8 threads
 ---------------------------
@@ -229,7 +229,8 @@ clone with an empty build folder and an empty HOME, through ``.ci/run``,
 passed every step in 736 s; its function checks set the total (735 s), and
 the base_dft early sign-off took 143 s. That machine is the Debian 13.6 one
 of ``runs/release_1_2.rst`` (section "The run on a new machine").
-On the machine of release 1.3's run, idle too, ``.ci/run`` of ``2364630`` in a
+On the machine of release 1.3's run (15 cores and 48 GB,
+``runs/release_1_3.rst``), idle too, ``.ci/run`` of ``2364630`` in a
 fresh clone with an empty build folder and an empty HOME passed every step in
 759 s, the function checks again setting the total, and the base_dft early
 sign-off took 142 s.

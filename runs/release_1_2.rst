@@ -29,8 +29,8 @@ Runs
      - ``6e2473d``
      - whole sign-off of route-9 in that run
      - SIGNOFF FAIL: electrical (one scan input at 336 ps of slew against
-       320 ps) and slack (every item passed; the pending row of the lane
-       asked to be removed)
+       320 ps) and slack (every item passed, and sign-off reported the
+       lane's pending row as no longer needed)
    * - ``base_dft-signoff-8``
      - ``6e2473d``
      - the top's whole sign-off in that run

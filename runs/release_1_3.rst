@@ -97,8 +97,8 @@ and 100, the equivalent ones of ``runs/mutants.rst``.
 The project's checks
 --------------------
 
-The project's checks and netlist simulations of this run are named
-``release-1.3-checks`` in the README. The new checks, as the run printed them. The views' corner check of the
+This run's project checks and netlist simulations are the run
+``release-1.3-checks``. The views' corner check printed, for the
 partition::
 
    views: SS view at 0.63 V and 100 C, the kit's SS cells at 0.63 V and 100 C
@@ -144,8 +144,8 @@ Flat timing, one corner a session (worst negative slack of each mode, ps):
      - +1361.8
      - +8.5
 
-These are the figures of ``runs/timer_correlation.rst``, section "One corner
-a session", which were read on the same layouts before this run.
+Where ``runs/timer_correlation.rst`` (section "One corner a session") gives
+the same figure, read on the same layouts before this run, it matches.
 
 Flat IR at 1.25 times the power: 1.98% on VSS and 1.75% on VDD, both at
 ``u_quad1``, against 3%; every SRAM counted above its figure (3.155 to

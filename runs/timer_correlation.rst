@@ -135,8 +135,9 @@ What was not checked here
 
 * Hold at the inputs is timed as before. Sign-off's figure for an input into a
   register was not compared path by path.
-* The top's figures and the flat check's after the fix are in the top's sign-off record, since they
-  need the new layouts of both levels.
+* The top's figures after the fix needed the new layouts of both levels.
+  They are in ``runs/base_dft_signoff.rst`` and in the sections "The top's
+  mean arrivals and reference registers" and "One corner a session" below.
 
 The top's mean arrivals and reference registers
 -----------------------------------------------
@@ -147,7 +148,8 @@ captures, where sign-off's run on the same layouts (``base_dft-signoff-9``)
 read +11.0 ps for the worst of them. The two had counted the input budgets
 from different registers. The constraints take each clock's mean arrival
 over the registers that the session sees, and the port budgets' reference
-is the register nearest that mean (sign-off's SDC helper). Sign-off sees
+is the register nearest that mean (``at_mean_arrival`` in sign-off's SDC
+procedures). Sign-off sees
 the top's 1,566 registers and the four partitions' pins, so in shift mode it
 took ``u_spare_allocator.memory_wdata[35]`` at SS and ``[39]`` at FF. The
 flat check sees the partitions' registers too, twenty for each of the
@@ -161,7 +163,7 @@ reading, each clock's mean arrival over the top's own registers and the
 partitions' clock pins (midway between early and late, at SS and at FF),
 and the top register nearest it at both corners. On the second reading it
 gives the constraints those means and that register in place of the
-helper's answers over the flat netlist. Its means against sign-off's clock
+answers of sign-off's procedures over the flat netlist. Its means against sign-off's clock
 arrival figures on the same layouts, in ps:
 
 .. list-table::
@@ -227,7 +229,8 @@ What is left between the two:
   the two trees' means over the corners of the session, which is the FF
   offset (57.2 ps) in the check and the SS offset (86.7 ps) in sign-off's
   SS session. The check is the more pessimistic there by design of the
-  constraints; running it one corner per session was not tried.
+  constraints. Timed one corner a session, the gap is 2.4 ps (section "One
+  corner a session").
 
 One corner a session
 --------------------
@@ -247,8 +250,8 @@ things followed the corners of a session before:
 
 In a one-corner session the constraints ask for the mean arrival without
 naming a corner; ``linked_design.tcl`` then answers with the top's measured
-mean of that corner. A first run without that answer took the helper's mean
-over the flat netlist and gave a bound of 951.5 ps; it was not kept.
+mean of that corner. A first run without that answer took sign-off's
+procedure's mean over the flat netlist and gave a bound of 951.5 ps; it was not kept.
 
 The same databases as the release run of ``runs/release_1_2.rst`` (section
 "The run on a new machine"), sign-off from ``base_dft-signoff-11``, in ps:

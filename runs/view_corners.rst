@@ -5,8 +5,8 @@ Both levels write each corner's timing view in a layout-tool session that
 has only that corner's cells loaded (``flow/lane_quad/views.tcl`` for the
 partition, ``scripts/handoff_corner.tcl`` for the hand-off of both), from
 constraints without the ``set_driving_cell`` lines. A view written with
-several corners loaded is known to take another corner's figures, which hides
-hold misses where the view is used. Until now nothing checked the written
+several corners loaded can take another corner's figures, which hides hold
+misses where the view is used. Until now nothing checked the written
 views for it. ``make check-view-corners`` now does, on the hand-off views of
 both levels, and ``make signoff`` runs it among its checks.
 
@@ -42,8 +42,8 @@ the FF view, which must fail.
 
 On release 1.2's partition (the final database rebuilt by the run below), the
 mixed view differs from the one-corner view in six lines only. The layout
-tool wrote the FF delays of every arc, clock to output included, so the trap
-that other flows report for clock-to-output did not show here; but the mixed
+tool wrote the FF delays of every arc, clock to output included, so no slow
+clock-to-output showed at the fast corner here; but the mixed
 view took the first library's conditions (0.70 V and 25 C for 0.77 V and
 0 C) and the SS corner's minimum period of both clocks (831.5 ps for
 631.4 ps on ``core_clk``, 598.8 ps for 341.0 ps on ``wrck``). The check
@@ -80,4 +80,6 @@ On the hand-off views of the run below:
 
 The views were written by the whole ``make signoff`` run of ``5aa0d24`` on
 the release 1.2 layouts (``runs/release_1_2.rst``, section "The run on a new
-machine"), and the check was run on them from ``ab1a03e``.
+machine"), and the check was run on them from ``ab1a03e``. Release 1.3's
+whole run, on the same layouts, gave the same counts and verdicts
+(``runs/release_1_3.rst``).
