@@ -217,6 +217,10 @@ needs an M4 pad 11 nm past its 24 nm cut on two sides, which again leaves the
 pin's width or enters the obstruction. So with the kit's LEF and the flow's
 deck as they are, every M4 access to a pin that faces the tracks breaks one
 of the four, and the only way out is a placement in which the pins face
-along the M4 tracks. The fail log is 166.6 um long, and the die is 105.84 um
+along the M4 tracks. The same holds for the memory itself: a macro of this
+kit whose pins and wiring sit on its own M4 tracks would, turned, run that
+M4 the wrong way at under 44 nm, so the turned orientation that the LEF
+allows is outside the deck's rules for any such macro, by this reasoning
+(no macro layout exists here to check it). The fail log is 166.6 um long, and the die is 105.84 um
 high, so it cannot stand upright inside the locked outline. The item stays
 open with the 76 markers of the release layout.
