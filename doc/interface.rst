@@ -270,7 +270,9 @@ pass-through:
      - ``tsv_tx`` and ``phy_tx`` from the channel's pattern generator
 
 The boundary drive wins when both are set. Each select is forced off while
-either reset is asserted.
+either reset is asserted. After a core reset alone the boundary drive returns
+once both the second rising edge of ``wrck`` and the second rising edge of
+``core_clk`` after ``core_rst_n`` rises have passed.
 
 With lane mode on, ``phy_tx`` carries the generator word ``W`` with lane
 ``j`` on ``phy_tx[j]``. On the TSV side the word follows ``CH_CONTROL.test_remap``:
@@ -311,7 +313,10 @@ the start the channel clears its sticky flags, fail counters, pending bits,
 step count and ``CH_BINS_WRITTEN``, and loads both generators from
 ``CH_SEED``. A channel with ``enable`` 0 is not affected.
 
-In cycle ``S + k`` (k from 0) the generator word ``W(k)`` is launched. With
+In cycle ``S + k`` (k from 0) the generator word ``W(k)`` is launched. The
+generator goes on launching a word every cycle until ``CH_STATUS.busy`` falls,
+past the last compare while the bins close and the records wait, and then
+holds the word of the first cycle in which ``busy`` is 0. With
 ``CH_LATENCY = L`` (0 to 63), the word on the selected receive pins during
 cycle ``S + k + L`` is compared against ``W(k)``. This comparison is step
 ``k``. The external loop must therefore return the word launched in cycle
@@ -323,11 +328,12 @@ mission path shifts it.
 
 The run ends after step ``CH_STEPS - 1`` when ``CH_STEPS`` is not 0, or at a
 stop. In a run without a step limit, ``CH_STEP_COUNT`` and the step fields
-wrap at 2^20 steps. With lane mode on and no run, the lanes carry the last
-word launched (0 after a reset). A stop written in the top's ``CONTROL`` reaches every running channel in
-the same cycle. The last step compared is the last one whose receive cycle
-lies before the stop cycle. The channel then closes its open bin, empties its
-record queue and clears ``CH_STATUS.busy``.
+wrap at 2^20 steps. With lane mode on and no run, the lanes carry the word
+that the generator holds (0 after a reset). A stop written in the top's
+``CONTROL`` reaches every running channel in the same cycle. The last step
+compared is the one received in the cycle in which the stop acts (``T + d``,
+see Link between the spine and the partitions). The channel then closes its
+open bin, empties its record queue and clears ``CH_STATUS.busy``.
 
 Patterns
 ~~~~~~~~
@@ -379,8 +385,11 @@ belongs to it:
      - count of failing steps, saturating at 4095
 
 A bin closes after its last step, or at the end of the run with the steps
-that it has (a partial bin). Each closed bin is merged into its entry by a
-read-modify-write of the channel's 256x128 SRAM. On the first pass through
+that it has (a partial bin). A bin with no step is neither closed nor written.
+A stop that acts in the cycle that receives the last step of a bin therefore
+adds no empty bin, and a stop that acts before step 0 is received writes no
+entry. Each closed bin is merged into its entry by a read-modify-write of the
+channel's 256x128 SRAM. On the first pass through
 the entries (the first ``N`` bins of a run) the old content is taken as zero.
 ``CH_BINS_WRITTEN`` counts the entries written in this run, ``min(closed
 bins, N)``. A read of an entry at or above that count returns zero, so that
@@ -414,10 +423,13 @@ records. Each record is 39 bits:
    * - 38
      - delayed
 
-Each channel holds a queue of four records and a pending bit per lane. A
-record that can't enter the queue in the cycle after its step is compared
-leaves its lanes pending. Pending lanes are queued later, lowest group first,
-as a record with ``delayed`` set, the step field holding the step count at the
+Each channel holds a queue of four records and a pending bit per lane. The
+queue takes at most one record a cycle, that of the lowest group with first
+failures, so the other groups of a step that fails first in several groups go
+pending and come as delayed records. A record that can't enter the queue in
+the cycle after its step is compared leaves its lanes pending. Pending lanes
+are queued later, in cycles without first failures and lowest group first, as
+a record with ``delayed`` set, the step field holding the step count at the
 time it is queued, and the mask holding the group's pending lanes. For every
 run and every lane that failed, exactly one record names that lane. A record
 without ``delayed`` carries the exact step of the lanes' first failure, and a
@@ -463,7 +475,7 @@ face the spine and ``lnk_dn_*`` face the next partition.
      - Every request, read or write, gets exactly one response from its partition. The spine keeps one request outstanding.
    * - record
      - ``rec_valid``, ``rec_slot``, ``rec_data[38:0]``
-     - See below.
+     - A slot has ``rec_slot`` 1. A filled slot also has ``rec_valid`` 1, and an empty one ``rec_valid`` 0. See below.
    * - grant
      - ``grant``
      - Forwarded down one cycle later.
@@ -710,9 +722,11 @@ was refused. The refusals are:
 
 A write of ``CONTROL`` with more than one of ``run_start``,
 ``bist_start``, ``alloc_start`` and ``fuse_program`` set is refused as a
-whole, including any other bit in it. ``CONTROL.fuse_load`` is always
-accepted: ``remap_loaded`` and ``core_ready`` fall at once, and the load
-starts when a running allocation or program sequence has finished.
+whole, including any other bit in it. A write of ``CONTROL`` with both
+``run_start`` and ``run_stop`` starts the run, and its stop has no effect.
+``CONTROL.fuse_load`` is always accepted: ``remap_loaded`` and ``core_ready``
+fall at once, and the load starts when a running allocation or program
+sequence has finished.
 
 Every other register access is accepted during a run, including
 ``CONTROL.run_stop`` and status reads. An unmapped address reads 0 and
@@ -721,8 +735,8 @@ ignores writes without an error.
 Address map
 -----------
 
-Addresses are 16 bits and select 32-bit registers. Bit 15 is 0 for the
-spine and 1 for a partition.
+Addresses are 16 bits and select 32-bit registers. Bits outside a register's
+fields read 0. Bit 15 is 0 for the spine and 1 for a partition.
 
 Spine registers
 ~~~~~~~~~~~~~~~
@@ -812,7 +826,7 @@ address the partition itself, whatever ``c`` is.
    * - 0x004
      - ``CH_BIN``
      - RW
-     - bits 7:0 ``size_m1`` (bin size less one, 1 to 255, 0 is taken as 1), bits 15:8 ``count_m1`` (bin count less one)
+     - bits 7:0 ``size_m1`` (bin size less one, 1 to 255, 0 is taken as 1 and reads back as 0), bits 15:8 ``count_m1`` (bin count less one)
    * - 0x005
      - ``CH_STATUS``
      - RO
@@ -868,8 +882,10 @@ inverted where the element writes 1). A mismatch on any read sets the SRAM's
 fail bit. The four SRAMs of a partition run in parallel, and the partitions
 and the spine's two SRAMs run at the same time. ``STATUS.bist_done`` is set
 when all have finished, and the result bits stay until the next test or a
-core reset. The test clears the fail log, the staged remap image and every channel's
-``CH_BINS_WRITTEN``, so that no test pattern is ever read as a bitmap entry.
+core reset. The test clears the fail log, the staged remap image,
+``STATUS.alloc_done``, ``STATUS.alloc_unrepairable``, ``ALLOC_RESULT``,
+``ALLOC_GROUPS`` and every channel's ``CH_BINS_WRITTEN``, so that no test
+pattern is ever read as a bitmap entry.
 
 Spare allocation and fuses
 --------------------------
@@ -903,11 +919,13 @@ the TSV side with ``test_remap`` clear.
 ``FUSE_ARM`` holds 0xA5, ``test_mode`` and ``scan_en`` are 0. Rows ``2c`` and
 ``2c+1`` take the low and high halves of channel ``c``'s remap, and row 32
 takes the signature 0x5A3C. Rows 0 to 31 are programmed first and the
-signature last, so an interrupted sequence leaves the array reading blank.
-The staged image reads 0 after a core reset and from ``alloc_start`` or
-``bist_start`` until an allocation ends, so a program sequence without an
-allocation burns only the signature. ``fuse_done`` is set at the end of a
-program sequence and cleared at the start of the next.
+signature last, so an interrupted first sequence leaves the array reading
+blank. Program an array only once. A fuse can only be blown, so a second
+sequence ORs its rows into those already burned. The staged image reads 0
+after a core reset and from ``alloc_start`` or ``bist_start`` until an
+allocation ends, so a program sequence without an allocation burns only the
+signature. ``fuse_done`` is set at the end of a program sequence and cleared at
+the start of the next.
 
 Both strobes of the fuse array are gated off by ``test_mode``, ``scan_en`` and
 the synchronized core reset, which asserts without a clock, and the program
@@ -926,10 +944,11 @@ After a core reset the load has a fixed length. Counting the rising edges of
 ``core_clk`` after ``core_rst_n`` rises, the edge that sets ``remap_loaded``
 is edge 233 (234 when the release falls inside the synchronizer's setup
 window). That edge sets the core's own flag (``STATUS.remap_loaded``). The
-status WDR's ``remap_loaded`` follows it through a two-stage synchronizer on
-``wrck``. Channel ``c`` is written in its partition after edge ``27 + 13c`` plus
-the link hops, and the last channel's 32-cycle send on the repair pins ends
-about 23 cycles after ``remap_loaded``.
+status WDR's ``remap_loaded`` follows it through one register on ``core_clk``,
+so the value that crosses rises one edge later, and then through a two-stage
+synchronizer on ``wrck``. Channel ``c`` is written in its partition after edge
+``27 + 13c`` plus the link hops, and the last channel's 32-cycle send on the
+repair pins ends about 23 cycles after ``remap_loaded``.
 
 Resets
 ------
@@ -940,7 +959,7 @@ Resets
    * - Event
      - Effect
    * - core reset alone
-     - Runs, memory test, allocation and fuse sequences stop. Every core register returns to its reset value. Lanes pass through unrepaired until the remap is reloaded. The handshake between the clock domains is cleared at both ends, so an accepted packet that the core has not finished is never executed again. It is not answered either: ``packet_pending`` and ``response_valid`` read 0, which tells you to send it again once ``core_ready`` is 1. The wrapper side keeps its WIR, WBR and sticky flags. ``core_ready`` reads 0 until the load ends, and packets updated meanwhile are refused.
+     - Runs, memory test, allocation and fuse sequences stop. Every core register returns to its reset value. Lanes pass through unrepaired from the reset's assertion, without waiting for a clock edge, until the remap is reloaded. The handshake between the clock domains is cleared at both ends, so an accepted packet that the core has not finished is never executed again. It is not answered either: ``packet_pending`` and ``response_valid`` read 0, which tells you to send it again once ``core_ready`` is 1. The wrapper side keeps its WIR, WBR and sticky flags. A response that has reached the status WDR before the reset (``response_valid`` 1) stays there with its tag, read data and ``response_error``. ``core_ready`` reads 0 until the load ends, and packets updated meanwhile are refused.
    * - wrapper reset alone
      - The WIR becomes ``WS_BYPASS``, boundary update stages clear, the configuration and status WDRs clear. Every running channel stops as by ``run_stop``, and every channel's ``lane_mode`` is cleared, so the generators do not return when the reset ends. The handshake is cleared at both ends. A packet that the core had taken completes, but its response is not reported.
    * - either reset
@@ -1127,9 +1146,9 @@ With no run, allocation or fuse sequence in progress:
 #. Read ``Q_BIST`` of each partition at ``0x8100 + 0x2000q``: bit 1 done, bits
    7:4 its failing SRAMs.
 
-The test clears the fail log, the staged remap image and every channel's
-``CH_BINS_WRITTEN``, so read them before you start it and run an allocation
-again after it.
+The test clears the fail log, the staged remap image, the allocation's
+results and every channel's ``CH_BINS_WRITTEN``, so read them before you start
+it and run an allocation again after it.
 
 Testbench: ``bist`` (sections "memory BIST with stuck bits in u_quad1's
 bitmaps and the fail log" and "memory BIST of all 18 SRAMs passing"), also
