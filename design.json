@@ -91,7 +91,8 @@
       "+test=wrapper",
       "+test=packets",
       "+test=reset_core",
-      "+test=reset_wrapper"
+      "+test=reset_wrapper",
+      "+test=reset_fuse"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,7 +70,7 @@ through the same way.
        the chain data and pulsed the fuse array at the shift rate.
      - serious
      - Program and load strobes gated by ``test_mode``, ``scan_en`` and the
-       core reset, the program strobe also behind an arm register, held by
+       power-up reset, the program strobe also behind an arm register, held by
        case analysis. The fuse model flags any
        strobe in test mode.
      - ``make quad-scan-sim`` through the eight chains of the placed

@@ -201,6 +201,13 @@ the fuses, and the lanes stay unrepaired until ``remap_loaded`` is set on the
 repaired stack only after that. Packets are refused until ``core_ready`` is
 set.
 
+Only a reset of both domains can cut a fuse program strobe at the array.
+While a program sequence runs, don't assert ``core_rst_n`` while ``wrstn`` is
+low, and don't assert both resets together, because the block can't tell such
+a reset from power-up and gates the strobe off at once. A reset of one domain
+alone lets a launched strobe finish, and a core reset stops the sequence
+between rows.
+
 Modes and constraints
 ---------------------
 

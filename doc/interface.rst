@@ -928,9 +928,13 @@ signature. ``fuse_done`` is set at the end of a program sequence and cleared at
 the start of the next.
 
 Both strobes of the fuse array are gated off by ``test_mode``, ``scan_en`` and
-the synchronized core reset, which asserts without a clock, and the program
-strobe also needs the arm register. No scan pattern, and no power-up state,
-can pulse them.
+a reset of both domains together, which asserts without a clock, and the
+program strobe also needs the arm register. No scan pattern, and no power-up
+state, can pulse them. A reset of one domain alone changes the strobes only at
+``core_clk`` edges, so the array takes a launched program strobe whole, and a
+core reset stops the sequence between rows. A reset of both domains that
+asserts during a program strobe can cut it, so don't give one during a program
+sequence (integration notes, Clocks and resets).
 
 The remap is loaded from the fuses after every core reset, before any packet
 is taken, and again on ``CONTROL.fuse_load``. If row 32 does not hold the

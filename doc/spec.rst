@@ -361,10 +361,19 @@ are refused. No port therefore accepts a transfer while the logic behind it is
 in reset.
 
 The fuse program and load strobes are gated off by ``test_mode``, ``scan_en``
-and the synchronized core reset, and the program strobe also needs the arm
-register. The load strobe can't need it, because the load runs after every
-core reset, when the arm register is clear. Scan shift and capture cannot
-pulse the fuse array.
+and a power-up reset, and the program strobe also needs the arm register. The
+load strobe can't need it, because the load runs after every core reset, when
+the arm register is clear. Scan shift and capture cannot pulse the fuse array.
+
+The power-up reset is synchronized on ``core_clk`` from both reset pins
+together. It asserts without a clock only while both resets are asserted, as
+at power-up, when the strobe and arm registers hold any value until the first
+clock edge in reset. A reset of one domain alone leaves it high, and the
+strobe registers then clear at a clock edge, so the array sees a launched
+strobe whole or not at all. The strobes change only at ``core_clk`` edges, and
+their paths into the array are timed against its setup and hold. A reset of
+both domains that asserts during a program strobe can still cut it, because
+no gate can tell it from power-up.
 
 Modes
 -----

@@ -207,6 +207,9 @@ if {$sdc_mode ne "shift"} {
     # A reset's assertion reaches every synchronizer and register of the die within two core
     # periods, each partition taking one of them from its own pin
     set_max_delay 1778 -ignore_clock_latency -from $resets
+    # The bound reaches the fuse array's strobes only through the power-up synchronizer, which
+    # clears with both resets asserted. A reset of one domain alone clears the strobe registers at
+    # a clock edge, and their paths into the array are timed on core_clk.
     # The wrapper reset also holds wsp_wso low through logic, and the tester reads that port 4 ns before a wrck edge, so it keeps the wrck period
     set_max_delay 10000 -ignore_clock_latency -from [get_ports wrstn] -to [get_ports wsp_wso]
     # A reset turns the TSV lanes to pass-through and the repair pins low without a clock and nothing samples that edge, so its two core periods count at the die's pins, past the 355 ps outside

@@ -75,6 +75,25 @@ if {$mode eq "mission"} {
         -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/$stage.lanes_worst.rpt
 }
 
+# Report the paths into the fuse array's strobes: the registers that launch them on core_clk, and
+# the reset pins' path through the power-up synchronizer
+if {$mode eq "mission"} {
+    set strobes [get_pins {u_fuse_array/pgm_en u_fuse_array/rd_en}]
+    set channel [open $build_dir/$stage.fuse_strobes.rpt w]
+    foreach delay {max min} {
+        with_output_to_variable text {
+            report_checks -to $strobes -path_delay $delay -group_path_count 4 -endpoint_path_count 2 -digits 1
+        }
+        puts $channel $text
+    }
+    with_output_to_variable text {
+        report_checks -from [get_ports {core_rst_n wrstn}] -to $strobes -path_delay max -group_path_count 4 \
+            -endpoint_path_count 2 -digits 1
+    }
+    puts $channel $text
+    close $channel
+}
+
 check_endpoints $build_dir/$stage.$mode.unconstrained.rpt
 check_finish
 

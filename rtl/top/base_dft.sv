@@ -34,6 +34,8 @@ module base_dft
   logic core_handshake_reset_n;
   logic wrapper_reset_n;
   logic wrapper_handshake_reset_n;
+  logic both_reset_n;
+  logic power_up_reset_n;
 
   // Wrapper port
   logic wbr_shift;
@@ -302,6 +304,18 @@ module base_dft
     .rst_out_n (wrapper_handshake_reset_n)
   );
 
+  // Synchronize the reset of both domains together, as at power-up
+  // It gates the fuse strobes. A reset of one domain alone leaves it high, so
+  // that the strobes change only at clock edges.
+  assign both_reset_n = core_rst_n || wrstn;
+
+  reset_sync u_power_up_reset_sync (
+    .clk       (core_clock),
+    .rst_in_n  (both_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (power_up_reset_n)
+  );
+
   // Wrapper serial port
   wrapper_port u_wrapper_port (
     .wrck           (wrck),
@@ -469,6 +483,7 @@ module base_dft
   fuse_sequencer u_fuse_sequencer (
     .clk           (core_clock),
     .reset_n       (core_reset_n),
+    .power_up_reset_n (power_up_reset_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .load_start    (fuse_load),

@@ -5,6 +5,7 @@ module fuse_sequencer
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        power_up_reset_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        load_start,
@@ -303,11 +304,15 @@ module fuse_sequencer
 
   assign fuse_busy = (state != IDLE) || load_pending;
 
-  // Gate the strobes off in scan, so that no shift or capture can reach the array
-  // The reset term covers power-up, where the strobe and arm registers hold
-  // any value until the first clock edge in reset.
-  assign fuse_rd_en    = read_strobe && reset_n && !test_mode && !scan_en;
-  assign fuse_pgm_en   = program_strobe && fuse_armed && reset_n && !test_mode && !scan_en;
+  // Gate the strobes off in scan and in the reset of both domains
+  // At power-up the strobe and arm registers hold any value until the first
+  // clock edge in reset, so a reset that asserts without a clock must hold
+  // the strobes off. A core reset alone must not cut a launched strobe inside
+  // the array's setup and hold window, so the gate is the power-up reset,
+  // which stays high through a reset of one domain alone and is released at
+  // a clock edge.
+  assign fuse_rd_en    = read_strobe && power_up_reset_n && !test_mode && !scan_en;
+  assign fuse_pgm_en   = program_strobe && fuse_armed && power_up_reset_n && !test_mode && !scan_en;
   assign fuse_pgm_data = program_data;
   assign fuse_pgm_lock = test_mode || scan_en;
 

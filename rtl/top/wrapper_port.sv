@@ -93,7 +93,9 @@ module wrapper_port (
   end
 
   // Steer the data register controls
-  assign config_shift   = select_config && data_shift;
+  // A capture wins over a shift in the same cycle. The configuration WDR
+  // has nothing to capture, so it holds.
+  assign config_shift   = select_config && data_shift && !data_capture;
   assign config_update  = select_config && data_update;
   assign status_shift   = select_status && data_shift;
   assign status_capture = select_status && data_capture;
