@@ -49,7 +49,7 @@ signoff-netlist-sims:
 # starts a stage of the flow again.
 SIGNOFF_CHECKS := $(filter-out netlist-sims,$(CHECK_TARGETS)) signoff-netlist-sims
 SIGNOFF_STEPS := handoff top-sources-check signoff-lane_quad signoff-base_dft $(SIGNOFF_CHECKS) quad-scan-sim top-scan-sim \
-	fourstate
+	fourstate fuse-strobe
 SIGNOFF_HOLD := $(addprefix -o ,$(QUAD)/place.odb)
 
 signoff:
