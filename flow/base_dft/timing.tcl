@@ -76,7 +76,7 @@ if {$mode eq "mission"} {
 }
 
 # Report the paths into the fuse array's strobes: the registers that launch them on core_clk, and
-# the reset pins' path through the power-up synchronizer
+# the reset pins' paths, which reach them through the power-up synchronizer alone
 if {$mode eq "mission"} {
     set strobes [get_pins {u_fuse_array/pgm_en u_fuse_array/rd_en}]
     set channel [open $build_dir/$stage.fuse_strobes.rpt w]
@@ -86,10 +86,14 @@ if {$mode eq "mission"} {
         }
         puts $channel $text
     }
+    # Follow the synchronizers' clear arcs, which the timer leaves out by default, for this report alone
+    set clear_arcs $sta_preset_clear_arcs_enabled
+    set sta_preset_clear_arcs_enabled 1
     with_output_to_variable text {
         report_checks -from [get_ports {core_rst_n wrstn}] -to $strobes -path_delay max -group_path_count 4 \
             -endpoint_path_count 2 -digits 1
     }
+    set sta_preset_clear_arcs_enabled $clear_arcs
     puts $channel $text
     close $channel
 }
