@@ -89,9 +89,10 @@ to = [
     "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2",
     "u_core_handshake_reset_sync.sync_stage1", "u_core_handshake_reset_sync.sync_stage2",
     "u_wrapper_handshake_reset_sync.sync_stage1", "u_wrapper_handshake_reset_sync.sync_stage2",
+    "u_power_up_reset_sync.sync_stage1", "u_power_up_reset_sync.sync_stage2",
 ]
 modes = ["mission", "lanetest", "wrapper"]
-reason = "The spine synchronizes core_rst_n on the core tree, and the AND of both resets on each tree for the handshake flags, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
+reason = "The spine synchronizes core_rst_n on the core tree, the AND of both resets on each tree for the handshake flags, and the OR of both resets on the core tree for the fuse strobes' power-up gate, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
 
 [[crossing]]
 scheme = "reset"
@@ -100,9 +101,10 @@ to = [
     "u_wrapper_reset_sync.sync_stage1", "u_wrapper_reset_sync.sync_stage2",
     "u_core_handshake_reset_sync.sync_stage1", "u_core_handshake_reset_sync.sync_stage2",
     "u_wrapper_handshake_reset_sync.sync_stage1", "u_wrapper_handshake_reset_sync.sync_stage2",
+    "u_power_up_reset_sync.sync_stage1", "u_power_up_reset_sync.sync_stage2",
 ]
 modes = ["mission", "lanetest", "wrapper"]
-reason = "The spine synchronizes wrstn on wrck, and the AND of both resets on each tree for the handshake flags, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
+reason = "The spine synchronizes wrstn on wrck, the AND of both resets on each tree for the handshake flags, and the OR of both resets on the core tree for the fuse strobes' power-up gate, each in a two-stage synchronizer that asserts at once and releases on the second edge of its clock (design specification, Clocks and resets)"
 
 # Raw resets behind the bypass
 [[crossing]]
