@@ -98,7 +98,7 @@ through the same way.
      - The top balances to the partitions' registers through the clock latency
        of each partition's timing view, and skew is judged flat.
      - ``make check-skew`` at SS and FF and ``make check-timing`` on the
-       signed-off databases (``release-1.3-checks``)
+       signed-off databases (``release-1.4-checks``)
    * - **R10** A die two bumps tall gives each rail one bump per 4,320 um2 at
        about 1.9 W/mm2, so the top's grid could not meet the share of the IR
        limit that the plan first gave it.
@@ -108,8 +108,8 @@ through the same way.
        each bump, and an early analysis of the top grid at its floorplan.
      - Early IR run of the top grid at its floorplan
        (``runs/base_dft_early_ir.rst``), sign-off IR of both levels
-       (``lane_quad-signoff-10``, ``base_dft-signoff-9``) and ``make check-ir``
-       (``release-1.3-checks``)
+       (``lane_quad-signoff-16``, ``base_dft-signoff-14``) and ``make check-ir``
+       (``release-1.4-checks``)
    * - **R11** Utilization had two meanings. The plan's figure excludes the
        macros, while the sign-off figure counts them over the core.
      - minor
@@ -128,7 +128,7 @@ through the same way.
      - minor
      - The SLVT bound is counted over all cells of the block, flat, with each
        level's share reported.
-     - ``make check-slvt`` on the signed-off netlists (``release-1.3-checks``)
+     - ``make check-slvt`` on the signed-off netlists (``release-1.4-checks``)
    * - **S1** At a bin size of 3 with a read-to-write distance of 3, each
        bitmap write fell on the cycle of the next read of the single-port
        SRAM.
@@ -150,7 +150,7 @@ through the same way.
      - The shift mode leaves ``scan_en`` free, so capture and shift are both
        timed on ``wrck`` without asynchronous groups between the trees.
      - Early sign-off of the shift mode in CI; sign-off timing of the shift
-       mode at SS and FF (``lane_quad-signoff-10``, ``base_dft-signoff-9``)
+       mode at SS and FF (``lane_quad-signoff-16``, ``base_dft-signoff-14``)
    * - **S4** After a short run the bitmap still showed entries of an earlier
        run, and the last partial bin of a run was never written.
      - serious
@@ -251,7 +251,7 @@ through the same way.
        times, within 2.5 ps, and the wrapper mode's held-word bound within
        2.4 ps where it was 29.4 ps tighter.
      - ``runs/timer_correlation.rst``; ``make check-timing`` on the databases
-       of releases 1.1, 1.2 and 1.3
+       of releases 1.1 to 1.4
    * - **C2** The top's BUFx6f lane port cells took 43.7 ps where the split
        left 30 ps, and the split itself assumed 17 ps for the locked driver
        that the top times at 3.8 ps, so the top missed 109 ps port to port by
@@ -266,8 +266,8 @@ through the same way.
        its share by 0.05 ps and the top port to port by 5.2 ps; the 3 ps aim
        is met at the top alone.
      - Assertions in ``base_dft`` on every partition lane pin in every bench
-       run; sign-off timing of both levels (``lane_quad-signoff-10``,
-       ``base_dft-signoff-9``; ``runs/lane_quad_lane_path.rst``)
+       run; sign-off timing of both levels (``lane_quad-signoff-16``,
+       ``base_dft-signoff-14``; ``runs/lane_quad_lane_path.rst``)
    * - **C3** Wrapper mode timed the repair pins against ``wrck`` although
        their sender and the DRAM dies' capture run on ``core_clk``, and the
        lanes' held-word bound paid the offset between two asynchronous trees.
@@ -285,7 +285,7 @@ through the same way.
        since the top reads those ends about 54 ps lower.
      - ``runs/base_dft_modes.rst``, ``runs/held_word_bound.rst``; sign-off
        timing and clocks of the top (``base_dft-signoff-6``,
-       ``base_dft-signoff-9``); ``make check-timing`` in shift mode
+       ``base_dft-signoff-14``); ``make check-timing`` in shift mode
    * - **C4** ``power.macro_mw`` added each SRAM's figure to its view's own
        power, so each 256x128 counted at 5.6 mW, and the top's grid dropped
        2.28% at the partitions' M6 pins against 1.8%.
@@ -303,8 +303,8 @@ through the same way.
      - serious
      - The kit's own LEF, and a stub via of the design's own written as each
        net's routed wire, with the SRAM on the M4 tracks. The stub breaks the
-       flow's deck (96 markers of M4.W.5 in the windows of
-       ``base_dft-signoff-12``), and no M4 shape on the turned pins
+       flow's deck (76 markers of M4.W.5 in the windows of
+       ``base_dft-signoff-14``), and no M4 shape on the turned pins
        meets the deck and the LEF together, so the item stays open.
      - ``runs/base_dft_fail_log_access.rst``; sign-off routing, LVS and
        parasitics of the top; ``signoff/pending``

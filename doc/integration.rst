@@ -280,7 +280,7 @@ The ``.scan`` file holds one record a line, with fields separated by spaces:
 
 The segments and lockup latches of a chain follow in shift order after its
 ``chain`` record. The ``_scan.order`` file gives every flop's chain, its
-position from the scan input and its instance. In ``base_dft-final-11`` the
+position from the scan input and its instance. In ``base_dft-final-12`` the
 top has 18 chains: chains 0 to 7 pass ``u_quad1`` and then ``u_quad0``, chains 8 to 15
 pass ``u_quad2`` and then ``u_quad3``, and chains 16 and 17 hold the spine's
 1,539 flops. The partition chains hold 2,174 or 2,176 flops and the spine
@@ -331,11 +331,10 @@ The block is not signed off. The README gives the status of both levels, and
 ``signoff/pending`` lists each open item with its figure and cause. Two items
 are open:
 
-* ``base_dft:drc``: 96 markers of the flow deck's M4.W.5 rule (44 nm M4
+* ``base_dft:drc``: 76 markers of the flow deck's M4.W.5 rule (44 nm M4
   width) at the stubs that reach the turned fail log's pins, in the windows
-  that the deck drew (``base_dft-signoff-9``, repeated as
-  ``base_dft-signoff-12``). Sign-off's routing, LVS and parasitics checks
-  pass them.
+  that the deck drew (``base_dft-signoff-14``). Sign-off's routing, LVS and
+  parasitics checks pass them.
 * ``sram_power``: the sign-off command counts each SRAM at its Liberty power
   (3.16 to 3.20 mW) and cannot count it lower, at its figure of 2.4, 1.2 or
   2.0 mW, so every IR drop given is an upper bound.

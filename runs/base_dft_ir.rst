@@ -168,8 +168,9 @@ Drop maps
 ``scripts/ir_map.py`` draws the worse of the two rails at each instance from
 sign-off's ``ir/NET.voltage.csv``, north up, with its ramp from no drop to the
 worst along the bottom; each picture names the script in its PNG comment.
-The pictures now come from release 1.2's runs, ``lane_quad-signoff-10``
-(0 to 2.91 mV) and ``base_dft-signoff-9`` (0 to 8.19 mV).
+The partition's picture comes from release 1.2's run ``lane_quad-signoff-10``
+(0 to 2.91 mV), whose layout every later run rebuilt byte for byte, and the
+top's from release 1.4's run ``base_dft-signoff-14`` (0 to 8.19 mV).
 
 .. image:: ../doc/lane_quad_ir.png
    :alt: lane_quad drop map, 0 to 2.91 mV

@@ -75,3 +75,9 @@ lane_quad-signoff-12,2026-12-22,5aa0d24,whole sign-off of route-10 rebuilt byte-
 base_dft-signoff-11,2026-12-22,5aa0d24,whole sign-off of final-11 rebuilt byte-identical on a new machine in make signoff after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
 lane_quad-signoff-13,2026-12-22,e8180c7,whole sign-off of route-10 rebuilt byte-identical in make signoff of release 1.3 (PASS),0.0,0.0,9.3,,0,19132
 base_dft-signoff-12,2026-12-22,e8180c7,whole sign-off of final-11 rebuilt byte-identical in make signoff of release 1.3 after the partition's (OPEN: drc alone; 96 markers of M4.W.5),5.2,0.0,11.0,,96,114306
+base_dft-final-12,2026-12-23,2188d64,final and GDS from the mended spine RTL (configuration WDR capture and the fuse strobes' power-up gate) on the views of route-10 in make handoff,5.0,0.0,-4.5,0,0,114306
+lane_quad-signoff-14,2026-12-23,9ac080d,whole sign-off of route-10 rebuilt byte-identical on a new machine from the main checkout with the lock (PASS),0.0,0.0,9.3,,0,19132
+lane_quad-signoff-15,2026-12-23,67fc047,whole sign-off of route-10 rebuilt byte-identical in make signoff (PASS),0.0,0.0,9.3,,0,19132
+base_dft-signoff-13,2026-12-23,67fc047,whole sign-off of final-12 rebuilt byte-identical in make signoff after the partition's (FAIL: crossings of the power-up synchronizer unlisted; OPEN: drc; 76 markers of M4.W.5),5.2,0.0,6.4,,76,114306
+lane_quad-signoff-16,2026-12-23,913d457,whole sign-off of route-10 rebuilt byte-identical in make signoff of release 1.4 (PASS),0.0,0.0,9.3,,0,19132
+base_dft-signoff-14,2026-12-23,913d457,whole sign-off of final-12 rebuilt byte-identical in make signoff of release 1.4 after the partition's (OPEN: drc alone; 76 markers of M4.W.5),5.2,0.0,6.4,,76,114306

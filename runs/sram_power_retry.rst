@@ -41,3 +41,12 @@ the clock pin's energy in every cycle (``runs/base_dft_ir.rst``).
 No SRAM can be counted at its figure, so the row stays, and every IR drop of
 the README remains an upper bound. The IR checks were not run again, since
 the power they read did not change.
+
+Release 1.4
+-----------
+
+Sign-off 1.6d's help (section layout) still says that ``macro_mw`` is added
+to each instance of a macro. Release 1.4's run (``lane_quad-signoff-16`` and
+``base_dft-signoff-14``) counted every SRAM as before: each 256x128 at 3.169
+mW (3.198 mW in channel 3), the 256x64 and the 2048x39 at 3.155 mW each. The
+row stays.
