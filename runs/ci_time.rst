@@ -234,6 +234,10 @@ On the machine of release 1.3's run (15 cores and 48 GB,
 fresh clone with an empty build folder and an empty HOME passed every step in
 759 s, the function checks again setting the total, and the base_dft early
 sign-off took 142 s.
+Release 1.4's commit, ``fe22689``, passed every step of ``.ci/run`` the same
+way in 711 s on an idle machine of the same size (15 cores, 48 GB): the
+function checks set the total (711 s), the layout branch took
+551 s, and the base_dft early sign-off took 128 s.
 
 Run F's machine is faster than run E's in every step by more than the load
 explains, so the two totals do not compare one change alone.
