@@ -1097,8 +1097,10 @@ After a run has ended, and with no memory test running:
    empty log.
 
 Testbench: ``patterns`` and ``bins`` read the bitmap entries and ``patterns``
-the fail log, each against the model. ``records`` fills and overflows the log
-and clears it.
+the fail log, each against the model. ``records`` fills and overflows the log,
+reads one entry from each run's block of 128 and the entries on both sides of
+entry 1024, each of which must hold a record of the run that wrote it, and
+clears the log.
 
 Allocating spares
 ~~~~~~~~~~~~~~~~~
