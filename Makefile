@@ -55,7 +55,7 @@ clean-quad:
 	rm -rf $(QUAD)
 include mk/base_dft.mk
 include mk/ci.mk
-include tools/sim.mk tests/fourstate/fourstate.mk tests/fuse_strobe/fuse_strobe.mk tests/scan/scan.mk
+include tools/sim.mk tests/fourstate/fourstate.mk tests/fuse_strobe/fuse_strobe.mk tests/scan/scan.mk tests/bench_faults/bench_faults.mk
 include mk/lane_quad_back.mk
 include mk/checks.mk
 include mk/signoff.mk

@@ -247,7 +247,7 @@ check-view-corners-fault:
 # Every check, or every planted fault, each run to its end
 CHECK_TARGETS := check-slvt check-skew check-timing check-ir check-view-corners netlist-sims
 FAULT_TARGETS := check-slvt-fault check-skew-fault check-timing-fault check-ir-fault check-view-corners-fault \
-	netlist-sims-fault
+	netlist-sims-fault bench-faults
 run_all = passed=0; failed=""; for target in $(1); do \
 		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
 	done; \

@@ -48,9 +48,11 @@ ci:
 # They read the RTL, the benches and the models alone. The build folders named to them are empty
 # ones of their own, so that the layout branch, which writes the top's and the partition's
 # folders meanwhile, cannot reach them, and a check that came to need a layout file would fail.
+# Then each planted one-line RTL fault of tests/bench_faults must fail its bench test.
 ci-function:
 	@mkdir -p $(CI)
 	@$(call ci_step,function checks of base_dft ($(CI_FUNCTION_CHECKS)),$(SIGNOFF) run -j $(CI_SHARE) signoff/base_dft.toml --only $(CI_FUNCTION_CHECKS) -D top=$(CI)/function_top -D quad=$(CI)/function_quad --out $(CI)/function,$(CI)/function.log)
+	@$(call ci_step,planted RTL faults against the bench,$(MAKE) --no-print-directory bench-faults BENCH_FAULTS=$(CI)/bench_faults,$(CI)/bench_faults.log)
 
 # The layout branch: the partition through placement and its checks, the longest first, then the
 # top, which runs whatever the partition's steps gave
