@@ -238,6 +238,13 @@ Release 1.4's commit, ``fe22689``, passed every step of ``.ci/run`` the same
 way in 711 s on an idle machine of the same size (15 cores, 48 GB): the
 function checks set the total (711 s), the layout branch took
 551 s, and the base_dft early sign-off took 128 s.
+Commit ``1cc754e`` added a second step to the function branch, the bench on
+planted RTL faults (``make bench-faults``). Its ``.ci/run``, in a fresh clone
+with an empty build folder and an empty HOME on an idle machine of the same
+size, passed every step in 847 s: the function checks took 760 s and the
+planted faults 87 s, which together set the total; the layout branch took
+627 s (the partition's early sign-off 413 s), and the base_dft early
+sign-off 148 s.
 
 Run F's machine is faster than run E's in every step by more than the load
 explains, so the two totals do not compare one change alone.

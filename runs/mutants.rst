@@ -76,6 +76,11 @@ at all, because the specification promises a take only within eight core
 cycles and three wrck edges. On the RTL the write is taken and lands with
 0x40.
 
+One-line faults found outside the sign-off command's set are planted by
+``make bench-faults`` from ``tests/bench_faults/faults.txt``; the first, the
+fail log's read address losing bit 10, is described in
+``runs/fail_log_read_address.rst``.
+
 Equivalent mutants
 ------------------
 

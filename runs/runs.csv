@@ -81,3 +81,4 @@ lane_quad-signoff-15,2026-12-23,67fc047,whole sign-off of route-10 rebuilt byte-
 base_dft-signoff-13,2026-12-23,67fc047,whole sign-off of final-12 rebuilt byte-identical in make signoff after the partition's (FAIL: crossings of the power-up synchronizer unlisted; OPEN: drc; 76 markers of M4.W.5),5.2,0.0,6.4,,76,114306
 lane_quad-signoff-16,2026-12-23,913d457,whole sign-off of route-10 rebuilt byte-identical in make signoff of release 1.4 (PASS),0.0,0.0,9.3,,0,19132
 base_dft-signoff-14,2026-12-23,913d457,whole sign-off of final-12 rebuilt byte-identical in make signoff of release 1.4 after the partition's (OPEN: drc alone; 76 markers of M4.W.5),5.2,0.0,6.4,,76,114306
+base_dft-function-1,2026-12-24,f6f72b9,function checks of the sign-off command (lock; design; bench; coverage; mutants) on the bench with the fail log address checks (PASS: 5 of 5; coverage 100/99.8%; mutants 96.7/90.0%),,,,,,
